@@ -207,7 +207,22 @@ dict for {name record} $placement_after {
         dict set changed_insts $name 1
     }
 }
+# Every signal net but the trunk is routed again on its guides
+# Incremental routing of only the changed nets left 68 router markers that
+# 35 iterations did not clear (cut spacing to the grid's V5 and V6 vias,
+# M2 shorts beside new buffers) and stopped once with DRT-1231 on an
+# unchanged flop's SE pin (rebuild of 6d964a6). The route stage routes the
+# whole block clean from its guides, so the ECO does the same: each signal
+# net loses its wires and keeps its guides; the incremental global route
+# gives the changed nets new guides. The trunk nets keep their pre-routed
+# wires (Sorong-DMAP specification, section 9.6 item 2).
+source $::env(FLOW_COMMON)/trunk_route.tcl
+set kept_trunk_nets [dict create]
+foreach net [top_trunk_nets clk $partition_master $partition_clock_pin] {
+    dict set kept_trunk_nets [$net getName] 1
+}
 set rerouted 0
+set changed_nets 0
 foreach net [$block getNets] {
     if { [$net isSpecial] } {
         continue
@@ -223,7 +238,13 @@ foreach net [$block getNets] {
             }
         }
     }
-    if { $changed && [$net getWire] ne "NULL" } {
+    if { $changed } {
+        incr changed_nets
+    }
+    if { [dict exists $kept_trunk_nets $name] } {
+        continue
+    }
+    if { [$net getWire] ne "NULL" } {
         odb::dbWire_destroy [$net getWire]
         incr rerouted
     }
@@ -240,17 +261,15 @@ foreach name [dict keys $placement_before] {
         incr removed
     }
 }
-puts "eco: $added cells added, $removed removed, $moved_masters resized, [dict size $changed_insts] changed in all; $rerouted nets lose their wires"
+puts "eco: $added cells added, $removed removed, $moved_masters resized, [dict size $changed_insts] changed in all; $changed_nets nets changed; $rerouted nets lose their wires, [dict size $kept_trunk_nets] trunk nets keep theirs"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 
-# Route the changed nets
+# Route
 # A pin left without an access point stops the router (DRT-1231): its net
-# loses its wires too, and the router runs again, up to a limit. Past the
-# limit every signal net loses its wires and is routed again on its
-# guides. The router's log is held until it ends, so that a stop it
-# recovers from is reported as such and not as an error of the stage.
+# loses its wires again and the router runs again, up to a limit. The
+# router's log is held until it ends, so that a stop it recovers from is
+# reported as such and not as an error of the stage.
 set access_retries 0
-set full_reroute 0
 while { 1 } {
     utl::redirectStringBegin
     set failed [catch {detailed_route -output_drc $stage_dir/route_drc.rpt -output_maze $stage_dir/maze.log \
@@ -265,27 +284,18 @@ while { 1 } {
         break
     }
     puts "eco: the router stopped: $message"
-    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log match pin_name] || $full_reroute } {
-        utl::error FLW 873 "Detailed route of the ECO failed: $message"
+    if { ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log match pin_name]
+         || $access_retries >= $eco_access_retries } {
+        utl::error FLW 873 "Detailed route of the ECO failed after $access_retries retries: $message"
     }
-    if { $access_retries < $eco_access_retries } {
-        set slash [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-        if { [$net getWire] ne "NULL" } {
-            odb::dbWire_destroy [$net getWire]
-        }
-        incr access_retries
-        puts "eco: $pin_name had no access point; [$net getName] loses its wires, route again ($access_retries)"
-    } else {
-        foreach net [$block getNets] {
-            if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        set full_reroute 1
-        puts "eco: $pin_name had no access point after $access_retries retries; every signal net is routed again"
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
     }
+    incr access_retries
+    puts "eco: $pin_name had no access point; [$net getName] loses its wires, route again ($access_retries)"
 }
 if { ![design_is_routed] } {
     utl::error FLW 872 "Design has unrouted nets after the ECO"
@@ -320,9 +330,10 @@ foreach figures [list $before $boundary_figures] {
 puts $report "cells_added $added"
 puts $report "cells_removed $removed"
 puts $report "cells_resized $moved_masters"
+puts $report "nets_changed $changed_nets"
 puts $report "nets_rerouted $rerouted"
+puts $report "trunk_nets_kept [dict size $kept_trunk_nets]"
 puts $report "access_retries $access_retries"
-puts $report "full_reroute $full_reroute"
 puts $report "drc_markers $drc_count"
 close $report
 puts "eco: $drc_count router DRC markers"

@@ -7,7 +7,10 @@
 # views and the flat netlist (12.2 ps) and a little more. The trace from
 # the outputs stops after this many cells.
 set eco_setup_margin_ps 10
-set eco_hold_margin_ps 5
+# Every signal net is routed again after the repair (eco.tcl); a full
+# reroute on kept guides has moved slack by up to 7 ps, so the hold margin
+# covers that.
+set eco_hold_margin_ps 8
 set eco_hold_buffer_percent 5
 set eco_hold_max_iterations 400
 set eco_slew_margin_percent 10
@@ -16,5 +19,5 @@ set eco_boundary_hold_uncertainty_ps 23
 set eco_boundary_search_depth 12
 
 # A pin left without access sends the router round again at most this
-# many times before every net is routed again.
+# many times before the stage stops.
 set eco_access_retries 2
