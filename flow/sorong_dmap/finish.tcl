@@ -10,7 +10,15 @@ source $level_dir/tracks.tcl
 load_trunk_taps
 
 # Fill every free site
-filler_placement $fill_masters
+# The filler placer fills a gap beside a cell with fillers of the cell's
+# implant, so the clock flavor's SLVT cells need fillers of their own
+# (DPL-0050 without them). Plain fillers only: SLVT decaps would add
+# leakage for no timing gain.
+set top_fill_masters $fill_masters
+foreach name {FILLERxp5 FILLER} {
+    lappend top_fill_masters ${name}_ASAP7_75t_$clock_flavor
+}
+filler_placement $top_fill_masters
 set placement_faults [check_placement -verbose]
 if { $placement_faults > 0 } {
     utl::error FLW 851 "$placement_faults placement faults"
