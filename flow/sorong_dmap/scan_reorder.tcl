@@ -76,39 +76,120 @@ proc trace_chain { chain } {
     return $flops
 }
 
-# The pin that the chain's last flop feeds on its way to scan_out
-# The first input pin on the path from the last QN to the output buffer.
-proc chain_tail_term { last_flop } {
-    set net [[$last_flop findITerm QN] getNet]
+# Buffers from a net to a port, through buffer inputs only
+# Returns the buffers in order, or an empty list if no port is reached.
+proc buffer_path_to_port { net depth } {
+    if { $net eq "NULL" || $depth > 16 } {
+        return {}
+    }
     foreach term [$net getITerms] {
         if { ![$term isInputSignal] } {
             continue
         }
         set inst [$term getInst]
-        if { [regexp {^BUF} [[$inst getMaster] getName]] && [scan_load_of [[buffer_output $inst] getNet]] eq "NULL" } {
-            # The buffer leads to scan_out if the port is behind it
-            set out_net [[buffer_output $inst] getNet]
-            set reaches_port 0
-            set probe $out_net
-            for {set depth 0} {$depth < 16 && $probe ne "NULL"} {incr depth} {
-                if { [llength [$probe getBTerms]] > 0 } {
-                    set reaches_port 1
-                    break
-                }
-                set next NULL
-                foreach load [$probe getITerms] {
-                    if { [$load isInputSignal] && [regexp {^BUF} [[[$load getInst] getMaster] getName]] } {
-                        set next [[buffer_output [$load getInst]] getNet]
-                    }
-                }
-                set probe $next
-            }
-            if { $reaches_port } {
-                return $term
-            }
+        if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+            continue
+        }
+        set out_net [[buffer_output $inst] getNet]
+        if { $out_net eq "NULL" } {
+            continue
+        }
+        if { [llength [$out_net getBTerms]] > 0 } {
+            return [list $inst]
+        }
+        set rest [buffer_path_to_port $out_net [expr {$depth + 1}]]
+        if { [llength $rest] > 0 } {
+            return [concat [list $inst] $rest]
         }
     }
-    utl::error FLW 882 "No path from [$last_flop getName] to its scan_out"
+    return {}
+}
+
+# The pin where the chain's last flop hands over to scan_out
+# Repair may put a buffer on the last flop's output that drives functional
+# loads as well as the way to scan_out. Moving that buffer's input to the
+# new last flop would move the functional loads with it: the rebuild of
+# 6d964a6 so fed ext_data[286] from u_prior_buf/write_row_q[376] (sign-off
+# equiv). The pin returned is the input of the first buffer after which
+# the way to the port carries nothing else, so only scan wiring moves.
+proc chain_tail_term { last_flop } {
+    set qn_net [[$last_flop findITerm QN] getNet]
+    set path [buffer_path_to_port $qn_net 0]
+    if { [llength $path] == 0 } {
+        utl::error FLW 882 "No path from [$last_flop getName] to its scan_out"
+    }
+    set tail [buffer_input [lindex $path end]]
+    for {set index [expr {[llength $path] - 2}]} {$index >= 0} {incr index -1} {
+        set out_net [[buffer_output [lindex $path $index]] getNet]
+        set loads 0
+        foreach term [$out_net getITerms] {
+            if { [$term isInputSignal] } {
+                incr loads
+            }
+        }
+        if { $loads != 1 || [llength [$out_net getBTerms]] > 0 } {
+            break
+        }
+        set tail [buffer_input [lindex $path $index]]
+    }
+    return $tail
+}
+
+# Functional sources of every input pin but the scan inputs
+# For each input pin, the first driver that is not a buffer, found through
+# buffers, or the port. The restitch may change only scan inputs and
+# buffers that served them alone; the stage compares this map before and
+# after it and stops on any other change.
+proc functional_source { net } {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set bterms [$net getBTerms]
+        if { [llength $bterms] > 0 } {
+            return "port [[lindex $bterms 0] getName]"
+        }
+        set driver_term NULL
+        foreach term [$net getITerms] {
+            if { [$term isOutputSignal] } {
+                set driver_term $term
+                break
+            }
+        }
+        if { $driver_term eq "NULL" } {
+            return "undriven"
+        }
+        set driver [$driver_term getInst]
+        if { ![regexp {^BUF} [[$driver getMaster] getName]] } {
+            return "[$driver getName]/[[$driver_term getMTerm] getName]"
+        }
+        set net [[buffer_input $driver] getNet]
+    }
+    return "deeper than 32 buffers"
+}
+
+proc functional_sources { } {
+    global block
+    set sources [dict create]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if { [regexp {^BUF} [$master getName]] } {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            if { ![$term isInputSignal] || [[$term getMTerm] getName] eq "SI" } {
+                continue
+            }
+            set net [$term getNet]
+            if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+                continue
+            }
+            dict set sources "[$inst getName]/[[$term getMTerm] getName]" [functional_source $net]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if { [$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL" } {
+            dict set sources "port [$bterm getName]" [functional_source [$bterm getNet]]
+        }
+    }
+    return $sources
 }
 
 # Remove buffers left driving nothing
@@ -163,6 +244,7 @@ proc nearest_first { insts x y } {
 # lengths. A synchronizer's second stage keeps following its first stage.
 proc reorder_clk_chains { chains } {
     global block
+    set sources_before [functional_sources]
     set flops {}
     set heads {}
     set tails {}
@@ -292,4 +374,23 @@ proc reorder_clk_chains { chains } {
         set first [expr {$last + 1}]
     }
     puts "scan: $count clk scan flops ordered by clock leaf; $removed chain buffers left idle were removed"
+
+    # The functional netlist is unchanged
+    # scan_out ports are scan wiring and may change source.
+    set sources_after [functional_sources]
+    set changed 0
+    dict for {pin source} $sources_before {
+        if { [string match "port scan_out*" $pin] } {
+            continue
+        }
+        if { ![dict exists $sources_after $pin] || [dict get $sources_after $pin] ne $source } {
+            set after [expr {[dict exists $sources_after $pin] ? [dict get $sources_after $pin] : "gone"}]
+            puts "scan: functional source of $pin changed from $source to $after"
+            incr changed
+        }
+    }
+    if { $changed > 0 } {
+        utl::error FLW 886 "The chain restitch changed the functional source of $changed pins"
+    }
+    puts "scan: functional sources of [dict size $sources_before] pins unchanged by the restitch"
 }
