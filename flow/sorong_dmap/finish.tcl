@@ -25,7 +25,32 @@ if { $placement_faults > 0 } {
 }
 
 # Supplies of every cell the later stages added
+# global_connect leaves do-not-touch cells alone, and the trunk stage sets
+# the trunk's cells so, padding buffers among them: the sign-off grid check
+# of the rebuild of 6d964a6 found 42 supply pins of clkpad_* cells on no
+# net. They are opened for the connection and closed again.
+set untouchable {}
+foreach inst [$block getInsts] {
+    if { [$inst isDoNotTouch] } {
+        $inst setDoNotTouch 0
+        lappend untouchable $inst
+    }
+}
 global_connect
+foreach inst $untouchable {
+    $inst setDoNotTouch 1
+}
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach term [$inst getITerms] {
+        if { [[$term getMTerm] getSigType] in {POWER GROUND} && [$term getNet] eq "NULL" } {
+            incr unconnected
+        }
+    }
+}
+if { $unconnected > 0 } {
+    utl::error FLW 852 "$unconnected supply pins on no net after global_connect"
+}
 
 # Final database, DEF and netlist
 # Written before extraction, which drops the router's patches. The DEF for
