@@ -162,6 +162,17 @@ set boundary_figures [eco_figures "with the boundary allowance"]
 # Slew, capacitance and fanout on the extracted wires first, then setup and
 # hold. New wires are estimated from global routing.
 global_route -start_incremental
+# The resizer estimates the nets it changes from the global route; without
+# that estimate it took them as wire-load nets and left 19 slew misses on
+# long nets to the partitions (rebuild of 6d964a6, sign-off at SS). The
+# extracted wires then go back over the estimate for every unchanged net.
+# In a trial on the extracted routed top of that rebuild, repair in this
+# order with a 20% margin left 0 of 100 slew misses in the session; with
+# the SPEF alone it left 18.
+estimate_parasitics -global_routing
+foreach corner $stage_corners {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
 repair_design -slew_margin $eco_slew_margin_percent -cap_margin $eco_cap_margin_percent -verbose
 repair_timing -setup -setup_margin $eco_setup_margin_ps -repair_tns $repair_tns_percent -verbose
 repair_timing -hold -hold_margin $eco_hold_margin_ps -max_buffer_percent $eco_hold_buffer_percent \
