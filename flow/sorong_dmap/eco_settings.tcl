@@ -13,8 +13,9 @@ set eco_setup_margin_ps 10
 set eco_hold_margin_ps 8
 set eco_hold_buffer_percent 5
 set eco_hold_max_iterations 400
-# Slew margin: the full reroute after the repair moved slews at SS by up
-# to 16% on nets that the repair had not touched (rebuild of 6d964a6).
+# Slew margin: after the full reroute the slew at SS of
+# u_prior_buf/_14916_/Y, a net the repair had left alone, went from 332 ps
+# (extracted before the ECO) to 382 ps, 15% more (rebuild of 6d964a6).
 set eco_slew_margin_percent 20
 set eco_cap_margin_percent 10
 set eco_boundary_hold_uncertainty_ps 23
