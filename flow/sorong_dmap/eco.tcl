@@ -273,7 +273,12 @@ foreach name [dict keys $placement_before] {
     }
 }
 puts "eco: $added cells added, $removed removed, $moved_masters resized, [dict size $changed_insts] changed in all; $changed_nets nets changed; $rerouted nets lose their wires, [dict size $kept_trunk_nets] trunk nets keep theirs"
-global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
+# The detailed router routes every signal net again below, from guides,
+# and clears local overflow; the incremental global route stopped on
+# congestion (GRT-0116) once the slew repair added buffers beside the
+# partitions' pins (run 4 of the rebuild of 6d964a6), so it may end with
+# some, which its report records.
+global_route -end_incremental -allow_congestion -congestion_report_file $stage_dir/congestion.rpt
 
 # Route
 # A pin left without an access point stops the router (DRT-1231): its net
