@@ -140,11 +140,28 @@ endef
 
 $(eval $(call top_eco_round,5_3_extract,extract,5_4_eco,eco,$(TOP_BUILD)/route/5_2_route.odb))
 
-$(eval $(call top_stage,6_final,final,$(TOP_DIR)/finish.tcl $(TOP_ROUTE_SETTINGS),$(TOP_BUILD)/eco/5_4_eco.odb))
+# Slew repair by threshold flavor on the ECO's database: extracted in a
+# session of its own, like the ECO's input; swaps change no wire.
+$(TOP_BUILD)/extract_vt/inputs.stamp: $(TOP_BUILD)/eco/5_4_eco.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/eco/5_4_eco.odb $(TOP_SDC) $(TOP_SETTINGS) $(TOP_VIEWS) $(TOP_DIR)/extract.tcl $(TOP_DIR)/route_settings.tcl \
+		--value NUM_CORES=$(NUM_CORES)
+
+$(TOP_BUILD)/extract_vt/5_5_extract.spef: $(TOP_BUILD)/extract_vt/inputs.stamp $(TOP_COMMON)/links.stamp
+	FLOW_COMMON=$(TOP_COMMON) $(call openroad_stage,$(TOP_DIR),$(TOP_BUILD)/extract_vt,5_5_extract,$(TOP_DIR)/extract.tcl,$(TOP_BUILD)/eco/5_4_eco.odb,$(TOP_SDC))
+
+$(TOP_BUILD)/vt/inputs.stamp: $(TOP_BUILD)/extract_vt/5_5_extract.spef FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/eco/5_4_eco.odb $(TOP_BUILD)/extract_vt/5_5_extract.spef $(TOP_SDC) $(TOP_SETTINGS) $(TOP_VIEWS) \
+		$(TOP_DIR)/vt_swap.tcl $(TOP_ROUTE_SETTINGS) --value NUM_CORES=$(NUM_CORES)
+
+$(TOP_BUILD)/vt/5_6_vt.odb: $(TOP_BUILD)/vt/inputs.stamp $(TOP_COMMON)/links.stamp
+	ECO_SPEF=$(TOP_BUILD)/extract_vt/5_5_extract.spef FLOW_COMMON=$(TOP_COMMON) \
+	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD)/vt,5_6_vt,$(TOP_DIR)/vt_swap.tcl,$(TOP_BUILD)/eco/5_4_eco.odb,$(TOP_SDC))
+
+$(eval $(call top_stage,6_final,final,$(TOP_DIR)/finish.tcl $(TOP_ROUTE_SETTINGS),$(TOP_BUILD)/vt/5_6_vt.odb))
 
 top-cts: $(TOP_BUILD)/cts/4_1_cts.odb
 top-route: $(TOP_BUILD)/route/5_2_route.odb
-top-eco: $(TOP_BUILD)/eco/5_4_eco.odb
+top-eco: $(TOP_BUILD)/vt/5_6_vt.odb
 
 # GDS: the final DEF streamed with the kit's cell layouts and the partition
 # As the partition's stream: the platform's layer map, the kit's cells, and
