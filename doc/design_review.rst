@@ -180,6 +180,42 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
      - medium
      - A stopped route sends the pin's net again, then every net.
      - ECO trials (``runs/top_tree_hold.rst``)
-     - open: the cause lies in the router; in the clean rebuild of 7b9b25a
-       the ECO retried once and left 68 router DRC markers
-       (``runs/rebuild_a8600fa.rst``)
+     - closed by the fix of DR-17 (the incremental route is no longer
+       used); its cause in the router was not found
+   * - DR-17
+     - The ECO's incremental detailed route left 68 router DRC markers that
+       35 iterations did not change (clean rebuild of 7b9b25a).
+     - high
+     - The ECO routes every signal net but the trunk again on its guides.
+     - ECO of the rebuild (``runs/top_signoff_rebuild.rst``)
+     - closed: 0 markers in both ECO runs, no DRT-1231
+   * - DR-18
+     - The chain restitch after the tree moved a repair buffer shared by the
+       way to ``scan_out[18]`` and the output select, so ``ext_data[286]``
+       took its data from a prior-buffer register. Only sign-off's
+       ``equiv`` and ``gatesim`` found it.
+     - high
+     - Only scan wiring moves at a chain's tail; the tree stage compares
+       every input pin's functional source before and after the restitch
+       and stops on a change.
+     - sign-off ``equiv`` and ``gatesim`` of the top
+     - closed: 85,967 pins unchanged; ``equiv`` 6 of 6, ``gatesim`` 24 of
+       24 (``runs/top_signoff_rebuild.rst``)
+   * - DR-19
+     - ``global_connect`` skips do-not-touch cells, so the trunk's padding
+       buffers kept 42 supply pins on no net.
+     - high
+     - The final stage opens them for the connection and stops on any
+       supply pin left unconnected.
+     - sign-off ``grid`` of the top
+     - closed: ``grid`` 7 of 7
+   * - DR-20
+     - The ECO's resizer judged the nets it changed without wires
+       (EST-0027), and left 19 slew misses at SS on long nets to the
+       partitions.
+     - medium
+     - The resizer estimates changed nets from the global route under the
+       extracted wires, with a 20% slew margin; a last stage swaps drivers
+       still over the limit to a faster flavor of the same outline.
+     - sign-off ``electrical`` of the top
+     - see the README

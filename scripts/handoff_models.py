@@ -52,7 +52,11 @@ SESSION_TIMEOUT_S = 3600
 
 # Loads of the kit's output tables (fF), which write_timing_model copies:
 # every index of the kit's drivers, from the smallest cell's to the largest's
-LOADS_FF = ["1.44", "2.88", "5.76", "11.52", "23.04", "46.08", "92.16", "184.32", "368.64", "737.28"]
+# Every index that write_timing_model gives an output table: the load steps
+# of the output's driver in the kit, doubling from 1.44 fF. A BUFx16f driver
+# gives tables up to 1474.56 fF (apb_prdata[8] after the top's slew repair).
+LOADS_FF = ["1.44", "2.88", "5.76", "11.52", "23.04", "46.08", "92.16", "184.32", "368.64", "737.28",
+            "1474.56", "2949.12"]
 LOAD_MATCH_FF = 1e-3
 
 EXIT_WRITTEN = 0
