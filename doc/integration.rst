@@ -8,9 +8,11 @@ over, reset, program and test one copy, and which views ``make handoff``
 gives you. Function, order and rates are in "Sorong-DMAP specification", and
 the ports, registers and transfer rules in "Sorong-DMAP interface".
 
-The block is not signed off yet. The figures below come from the current
-routed databases, and each names the run that gave it. The last section lists
-what is still open.
+This guide describes release 1.0 ("Sorong-DMAP release 1.0"). The block is
+not signed off: the top's sign-off is open on the static IR drop item, whose
+figure the sign-off command's model of a hardened block overstates. The
+figures below come from the databases of the release, and each names the run
+that gave it. The last section lists what is still open.
 
 Outline and pins
 ----------------
@@ -95,32 +97,32 @@ one sink whose insertion delay you balance against the neighbouring slices.
      - ``clk``
      - ``pclk``
      - limit
-   * - register clock pins
-     - 26,127
+   * - register and SRAM clock pins
+     - 26,153
      - 68
      -
    * - largest insertion
-     - 578.7 ps
-     - 285.3 ps
+     - 508.8 ps
+     - 235.8 ps
      - 595 ps
    * - mean insertion
-     - 533.7 ps
-     - 274.1 ps
+     - 485.4 ps
+     - 231.2 ps
      -
    * - smallest insertion
-     - 506.7 ps
-     - 244.1 ps
+     - 456.9 ps
+     - 212.8 ps
      -
    * - skew
-     - 72.0 ps
-     - 41.2 ps
+     - 51.9 ps
+     - 23.0 ps
      - 100 ps
 
 These figures come from ``make flat`` (``build/flat/clock_tree.rpt``, session
 ``func_SS``): both levels' final netlists and extracted parasitics, timed flat
 at SS. The insertion of a clock pin is the mean of its early and late arrival
 from the block's pin, with the SDC's ``BUFx4_ASAP7_75t_R`` driving the pin.
-At FF the mean over the same pins is 338.0 ps (Sorong-DMAP specification,
+At FF the mean over the same pins is 328.2 ps (Sorong-DMAP specification,
 section 8.5, from flat timing of the same layouts). Balance your tree so that
 the registers that talk to this block are clocked at the block's mean
 insertion. The port budgets below count from that mean.
@@ -206,7 +208,7 @@ in four is left to you for routing over the block: the tracks at x = 0.016 +
 0.256 k um from the block's west edge (Sorong-DMAP specification, section 9.6,
 item 3). No shape of the block, wire, via, pin, power or fill, overlaps the
 0.032 um footprint of such a track (``scripts/check_manufacturing.py`` on the
-top's final database: 0 of 12,618 M7 shapes, ``make measure``).
+top's final database: 0 of 12,015 M7 shapes, ``make measure``).
 
 The abstract ``sorong_dmap.lef`` shows this to your router. It blocks M1 to
 M6 and M8 over the whole block. On M7 it leaves a corridor of 0.096 um around
@@ -239,21 +241,21 @@ to the M9 pins comes on top of it.
      - block
      - limit
    * - ``VDD``
-     - 0.399%
-     - 1.115%
-     - 1.514%
+     - 0.396%
+     - 1.116%
+     - 1.512%
      - 2.5%
    * - ``VSS``
-     - 0.489%
-     - 1.167%
-     - 1.656%
+     - 0.516%
+     - 1.171%
+     - 1.687%
      - 2.5%
 
 The partition's figures come from its sign-off run. The top's come from
 ``scripts/ir_spread.py`` (``make measure``), which spreads each partition's
 current along its supply pins. The sign-off command's own model of a hardened
-block gives 2.534% and 3.632% for the top alone, and is listed as open. The
-workload simulation of the top's sign-off run gives 223.9 mW at TT for the
+block gives 2.533% and 3.631% for the top alone, and is listed as open. The
+workload simulation of the top's sign-off run gives 223.29 mW at TT for the
 whole block.
 
 Resets
@@ -345,15 +347,10 @@ a chain of odd length inverts (Sorong-DMAP specification, section 8.4).
      - ``u_part0`` to ``u_part3``, chains 1 to 3
      - 941
      - yes
-   * - 16, 17
+   * - 16 to 18
      - ``clk``
      - top region
-     - 3,686
-     - no
-   * - 18
-     - ``clk``
-     - top region
-     - 3,687
+     - 3,695
      - yes
    * - 19
      - ``pclk``
@@ -362,8 +359,8 @@ a chain of odd length inverts (Sorong-DMAP specification, section 8.4).
      - no
 
 Chain lengths come from ``make scan-sim`` on the final netlists, which also
-flushes every chain (26,179 flops, 0 mismatches). At the 10 ns shift clock, a
-full load of the longest chain takes 3,687 cycles (36.9 us). A capture cycle
+flushes every chain (26,205 flops). At the 10 ns shift clock, a
+full load of the longest chain takes 3,695 cycles (37.0 us). A capture cycle
 gives one rising edge on ``clk`` and ``pclk`` together with ``scan_en`` low.
 
 Views and how make builds them
@@ -464,22 +461,20 @@ the early model, with no derates, and passes within 5 ps.
 Open items
 ----------
 
-1. The block is not signed off. The top's sign-off run is open on output
-   setup (-5.8 ps at SS), one hold path (-2.3 ps at FF), 26 pins over the
-   slew limit at SS and the sign-off command's IR figure.
-2. Flat timing of both levels reads -7.0 ps of setup on 10 ``ext_data``
-   outputs at SS and -5.1 ps of hold on 15 ``sym_data`` inputs in ``shift``
-   at FF (``make flat``).
-3. The manufacturability check finds clock trunk wires and vias below the
-   trunk layers: 70 and 79 in the partition, 97 and 67 in the top (the
-   reports in ``rules/``, written by ``make handoff`` on the current
-   databases). Padding and the reserved tracks are clean.
+1. The block is not signed off. The top's sign-off is open on the static IR
+   drop item only (2.533% and 3.631% by the command's model of a hardened
+   block; 1.116% and 1.171% with the partitions' current spread along their
+   supply pins).
+2. The manufacturability check finds clock trunk wires and vias below the
+   trunk layers: 2 and 2 in the partition, 15 and 6 in the top (the reports
+   in ``rules/``). Padding and the reserved tracks are clean.
+3. The top region's tree root arrives at 241.0 ps against its 240 ps branch
+   budget; flat insertion and skew are within their limits.
 4. The SRAMs of the kit have no layout, so the GDS holds the cells
    ``fakeram_256x64`` and ``fakeram_256x128`` empty. Place your own
    memories' layout there. Their timing views are typical only, derated by
    10%.
-5. The partition's own views (``dmap_part/``) count the SDC's 10 fF port
-   load into the capacitance of every input pin, and were characterized with
-   an ideal clock edge at the partition's ``clk`` pin. Timed through them,
-   scan chains 0 to 15 read about 50 ps off flat timing. The block's models
-   do not use them.
+5. The partition's own views (``dmap_part/``) were characterized with an
+   ideal clock edge at the partition's ``clk`` pin; their output setup reads
+   15 to 17 ps optimistic at SS against flat timing. The block's models do
+   not use them.

@@ -8,127 +8,91 @@ prior buffer of eight SRAMs, scheduler, egress FIFO, APB registers) and four
 instances of the hardened partition `dmap_part`, each with two lanes and two
 list SRAMs. It is built on ASAP7 for 1.0 GHz at the slow corner.
 
-![Routed block of commit 1b5d503: four partitions and the top region](runs/sorong_dmap_layout.png)
-
-The picture is the routed top of commit 1b5d503. The partition rebuilt in
-the run below is in `runs/dmap_part_layout.png`.
+![Routed top of release 1.0: four partitions (west), eight prior-bank SRAMs and the top region (east)](runs/sorong_dmap_layout.png)
 
 ## Status
 
-The design is **not signed off**.
+Release 1.0 is commit 4fb0f59 (`doc/release_1.0.rst`). The design is
+**not signed off**: the top level's sign-off is OPEN on one item, the
+static IR drop, whose pending row has a `tool:` reason.
 
-1. The partition `dmap_part` gives **SIGNOFF PASS** (27 checks pass; `lock`
-   had no lock folder to compare beside the clone) on the layout rebuilt
-   from a clean clone in the run described below.
-2. The top level `sorong_dmap` has no sign-off run on the current RTL and
-   flow. Its rebuild in the same run is routed (0 overflow, 0 router DRC
-   markers, padding 0, reserved-track shapes 0). Its ECO stage stopped once
-   on DRT-1231, recovered, and left 68 router DRC markers; the final stage
-   was running and no top sign-off existed when this README was written.
-3. The last complete top sign-off is of the layout of commit 1b5d503: SIGNOFF
-   OPEN on output setup (-5.8 ps), one SRAM hold (-2.3 ps), 26 slew pins and
-   static IR drop (`runs/results_1b5d503.rst`). The changes since address
-   each of them except IR. Before its ECO, the rebuilt top's extracted
-   routed database read setup -1.7 ps on 3 endpoints, hold -4.2 ps on 18
-   and 100 slew violations in the flow's own timing; no sign-off has read it.
-
-The RTL changed once after its freeze at 105df6c: commit 3e29794 gives the
-egress port select 13 copies of its registered valid and ready, for the
-output setup miss above.
+1. `dmap_part`: **SIGNOFF PASS** (27 checks; with `--release`, 28).
+2. `sorong_dmap`: **SIGNOFF OPEN**, 27 checks pass; open: `ir`. The sign-off
+   command ties each partition's whole current to the centres of its supply
+   pin shapes and reads 2.5331% (VDD) and 3.6307% (VSS) against the top's
+   1.5% share. `scripts/ir_spread.py` stands in and reads 1.116% and
+   1.171%. With `--release` the verdict is VERDICT_TOP_RELEASE.
+3. The project's own checks: flat timing passes in both modes at SS and FF;
+   two own items stay open (`signoff/pending`): clock trunk wires below
+   the trunk layers (partition 2 and 2, top 15 and 6) and the top region
+   root's clock budget (241.0 ps against 240 ps).
 
 ## The run behind the figures
 
-`make -k -j2 signoff` in a clean clone of commit 7b9b25a with an empty
-`build/`, moved to commit a8600fa (which changes `signoff/pending` only)
-before either sign-off run started; 8 threads per stage. It started at
-17:34 UTC. The partition finished its flow, views and sign-off; the top was
-past its ECO stage at the time of writing (the first ECO attempt stopped on a
-repair buffer before a partition pin, fixed in 6d964a6; the ECO then ran
-again from the same routed database with the files of 6d964a6). Under
-`-j2` the top's first stage had started before the partition's views
-existed; the top stages ran in the serial `make handoff` that followed, and
-6d964a6 makes the views a prerequisite. Records: `runs/rebuild_a8600fa.rst`
-(this run), `runs/top_tree_hold.rst` (the trials that set the top's tree,
-chain order and ECO), `runs/runs.rst` (every run).
+`make -k -j2 signoff` at 8 threads a stage, from an empty `build/` in a
+clone of 7b9b25a, carried through the commits named in
+`runs/rebuild_a8600fa.rst` and `runs/top_signoff_rebuild.rst`. The clone
+was moved to each commit before the stage it changes ran; a stage is redone
+when the content of its inputs changes, so each result is the one a clean
+run of the last flow commit (eb02629) gives. The partition's stages and
+the top's up to its global route ran on unchanged inputs; the top was
+redone from its tree stage on eb02629's files. `make handoff` ran in a
+second clone of 4fb0f59 on this build's final databases.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, symbols per 1,000 cycles | at least 4,000 | 4,000 | top sign-off of 1b5d503, bench `workload`; RTL of 3e29794: `signoff --only bench` 12 of 12 runs |
-| feedback visit, partition port to port | at most 11 cycles | 10 | partition sign-off, this run |
-| coverage, lines and branches | 90% each | partition 100% / 100%; top 100% / 100% | partition sign-off, this run; top `--only coverage` on 3e29794 |
-| mutants caught, all / control | 85% / 70% | partition 29 of 30 / 100%; top 29 of 30 / 19 of 20 | partition sign-off, this run; top `--only mutants` on 3e29794 |
-| partition verdict | SIGNOFF PASS | SIGNOFF PASS | partition sign-off, this run |
-| partition setup / hold | at least 0 | +77.9 ps (SS) / +3.6 ps (FF) | partition sign-off, this run |
-| partition static IR drop | at most 1.0% | 0.516% | partition sign-off, this run |
-| partition power | | 36.34 mW (TT) | partition sign-off, this run |
-| partition cells, synthesis / placed | planned 25,000 | 23,471 / 24,490 | partition sign-off, this run |
-| partition clock latency / skew | | 206.5 ps / 29.5 ps | partition sign-off, this run |
-| partition trunk wires and vias below M4 | 0 | 2 and 2, one net | `scripts/check_manufacturing.py` on this run's partition |
-| partition padding violations | 0 | 0 | `scripts/check_manufacturing.py` on this run's partition |
-| top hold endpoints within margin before repair at the tree stage | | 908 (was 8,979) | trial on the placement of 1b5d503, `runs/top_tree_hold.rst` |
-| top hold buffers, tree stage / global route stage | under about 4,000 in all | 1,980 / 274 (were 14,985 / 1,182) | this run |
-| top region tree / root / partition taps | 320 / 240 / 360 ps | 235.1 to 283.3 ps / 208.5 ps / 301.7 to 303.1 ps | this run, tree stage (placement parasitics, SS) |
-| top trunk wires and vias below M6 | 0 | 15 and 6 on the routed top (were 1,442 and 1,480 counting the tree) | `scripts/check_manufacturing.py` on this run's routed top |
-| top padding violations / shapes on reserved M7 tracks | 0 / 0 | 0 / 0 | `scripts/check_manufacturing.py` on this run's routed top |
-| top global route overflow / router DRC | 0 / 0 | 0 / 0 | this run |
-| flat insertion / skew | 595 ps / 100 ps | 578.7 ps / 72.0 ps (SS) | `make flat` on 1b5d503 |
+| throughput, symbols per 1,000 cycles | at least 4,000 | 4,000 | top sign-off, bench `workload` |
+| feedback visit, partition port to port | at most 11 cycles | 10 | partition sign-off |
+| coverage, lines and branches | 90% each | 100% / 100% at both levels | both sign-offs |
+| mutants caught, all / control | 85% / 70% | partition 29 of 30 / 100%; top 29 of 30 / 19 of 20 | both sign-offs |
+| top verdict | SIGNOFF PASS | SIGNOFF OPEN, `ir` (tool) | top sign-off |
+| partition verdict | SIGNOFF PASS | SIGNOFF PASS | partition sign-off |
+| top setup / hold | at least 0 | +8.3 ps (SS) / +7.0 ps (FF) | top sign-off |
+| partition setup / hold | at least 0 | +77.9 ps (SS) / +3.6 ps (FF) | partition sign-off |
+| flat setup / hold, both modes | at least 0 | +13.2 ps (SS) / +3.6 ps (FF) | `make flat` |
+| flat insertion / skew of `clk` | 595 ps / 100 ps | 508.8 ps / 51.9 ps (SS); mean 328.2 ps at FF | `make flat` |
+| clock budgets by branch | 360 / 320 / 240 / 200 ps | taps 321.2 to 338.7; tree 243.5 to 293.9; root **241.0**; partition tree 152.8 to 191.4 | `make measure` |
+| slew at SS / clock slew at TT | 320 ps / 60 ps | 0 pins over / 43.7 ps | top sign-off |
+| static IR drop, partition | at most 1.0% | 0.516% (VSS) | partition sign-off |
+| static IR drop, top | share 1.5% | 2.533% / 3.631% by the command (tool); 1.116% / 1.171% by `ir_spread.py` | top sign-off; `make measure` |
+| IR budget, block | 2.5% | 1.512% / 1.687% with the spread figure | `make measure` |
+| power | | 223.29 mW (TT, workload) | top sign-off |
+| cells, top synthesis / final | | 36,267 / 41,764 | top sign-off; `make measure` |
+| top hold buffers | under about 4,000 | 2,492 (1,980 tree, 269 global route, 243 ECO) | stage logs |
+| trunk wires and vias below the trunk layers | 0 | partition 2 / 2; top 15 / 6 | `make measure` |
+| padding / reserved M7 track shapes | 0 / 0 | 0 / 0 at both levels | `make measure` |
+| router DRC after the ECO | 0 | 0 | ECO stage |
+| hand-off checks: pins / model arcs | pass | HANDOFF_PINS / HANDOFF_ARCS | `make handoff` |
 
 ## What is closed and what is open
 
-Closed in this session's files:
+Closed:
 
-1. The limits carry the outline frozen at RTL freeze as a die-area goal at
-   both levels; the partition's `goals` check passes (9,456 of 9,457 um2).
-2. Output setup at its cause: 13 copies of the port select's registers
-   (3e29794), bench and mutants as before.
-3. Hold repair volume at its cause: the top's `clk` chains are stitched again
-   in tree order after the tree (7,987 of 8,979 hold endpoints were scan hops
-   across clock gates); each SRAM is clocked a stage ahead of its writers.
-4. Clock plan: SLVT trunk, tree buffers and clock gates at the top, and a
-   budget by branch in the specification (section 9.5), held by
-   `scripts/check_clock_budget.py` in `make measure`.
-5. Trunk nets are named in the specification (section 9.6 item 2); both
-   levels route them first on their layers and fix them; the global route
-   stage writes back the fixed wires its repair drops.
-6. The partition's three idle buffers are gone (placed cells 24,519 to
-   24,490).
-7. The flow no longer times `scan_en` into `pclk`'s registers.
-8. Port timing reference (specification 8.5): flat timing counts from the
-   whole block's mean and reads the clock-gate Liberty without the SE
-   condition; the top's inputs take a 10 ps hold allowance.
-9. Partition timing views with ideal ports and derated input checks: hold at
-   the boundary within -1.8 to +3.0 ps of flat timing (was up to 51 ps
-   optimistic).
-10. The IR figures and the conservative locked bank load are stated in the
-    specification (section 9.5); the pending row for the bank load is gone.
-11. New tests: the four-state reset simulation of both levels, resets at
-    their minimum lengths in every cycle of the settings transfer, a capture
-    pattern that opens every clock gate (11,127 of 11,127 top flops
-    capture), and the top's flow settings against its targets in CI.
-12. Hand-off views: `make handoff` builds GDS, LEF abstract, Liberty models,
-    netlists, SPEF and SDC, and checks the LEF against the netlist and the
-    models against flat timing (`doc/integration.rst`).
+1. The top's sign-off: every check but `ir` passes, including `equiv`,
+   `gatesim`, `electrical`, `grid`, `drc` and `lvs`.
+2. The ECO finishes in one scripted round: it routes every signal net but
+   the trunk again on its guides (0 router DRC markers); DRT-1231 no longer
+   arises, though its cause in the router was not found.
+3. Three faults that only the top's sign-off showed are fixed at their
+   cause: the chain restitch moved a functional load (`equiv`); trunk
+   padding cells kept supply pins on no net (`grid`); the ECO's resizer
+   judged changed nets without wires (`electrical`). A slew stage swaps the
+   last over-limit drivers to a faster flavor.
+4. Output setup, hold volume (2,492 buffers), clock plan, trunk naming,
+   port reference, partition views and the new tests, as in
+   `runs/top_tree_hold.rst` and `runs/rebuild_a8600fa.rst`.
+5. Flat timing passes in both modes at SS and FF.
+6. Hand-off views and their checks; release 1.0 and its notes.
 
 Open:
 
-1. The top level: no layout or sign-off on the current files (see Status).
-2. Trunk rule: 2 wires and 2 vias on one partition trunk net
-   (`clknet_1_1_0_clk`, routed through a neighbouring pin's window); the
-   top's trial left shapes beyond the pin stub reach on 17 of 32 trunk nets.
-3. The top's IR item of the sign-off command stays open with its `tool:`
-   reason (`signoff/pending`); `scripts/ir_spread.py` stands in (1.115% and
-   1.167% on 1b5d503).
-4. The ECO's detailed route stops with DRT-1231 on pins of nets the ECO did
-   not touch; two trials ruled out the explanations tried
-   (`runs/top_tree_hold.rst`). The stage routes the pin's net again, then
-   every net; in the rebuild one retry ran to the end but left 68 router
-   DRC markers, and the stage does not stop on them.
-5. Partition views: output setup stays 15 to 17 ps optimistic at SS
-   (`write_timing_model` gives one clock-to-output table).
-6. Release 1.0 and its notes: not made, since no clean run has finished at
-   both levels.
-7. `signoff/pending` was written before the top's results: its rows must be
-   set from the top's sign-off.
+1. The top's `ir` item (`tool:`), and with it the IR budget by the
+   command's figure.
+2. Trunk rule: 2 wires and 2 vias on one partition trunk net; 15 wires and
+   6 vias on the top's trunk nets between adjacent padding buffers. The
+   detailed router moves pre-routed wires marked fixed.
+3. The top region root's clock budget: 241.0 ps against 240 ps (208.5 ps at
+   the tree stage, on placement parasitics).
 
 Weaknesses found and not fixed:
 
@@ -143,6 +107,11 @@ Weaknesses found and not fixed:
    samples them.
 5. The comment on the M8 and M9 resistances in the top's grid script calls
    the values ohms per square; `set_layer_rc` takes them per unit length.
+6. The ECO's incremental global route ends with local congestion
+   (GRT-0115); the detailed route clears it, and its size is not reported.
+7. Flat timing reports the clock insertion's range and skew at SS only; at
+   FF it gives the mean.
+8. Partition views: output setup stays 15 to 17 ps optimistic at SS.
 
 Mutants that survive, with the reason no port test catches them:
 
@@ -177,8 +146,9 @@ what is missing.
 | `python3 tests/gen_vectors.py` | regenerates the test vectors |
 
 `.ci/run` (which runs `make ci`) passed from a clean clone with an empty HOME
-in 1,025 s at commit f370316, at low priority beside the rebuild. Later
-commits change documents, records and `signoff/pending` only.
+in 1,166 s at commit e45cda8, at low priority beside the rebuild. Later
+commits change the top's slew stage and final stage, the hand-off model
+loads, documents and records; CI runs none of the top's stages.
 
 Build results go to `build/`, which you should make a link to a local cache
 folder. A stage is redone when the content of its inputs changes.
@@ -189,4 +159,5 @@ folder. A stage is redone when the content of its inputs changes.
 - `doc/interface.rst`: ports, registers and transfer rules.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/integration.rst`: the block for the chip team, with its views.
+- `doc/release_1.0.rst`: release 1.0, its contents, verdicts and open items.
 - `runs/`: the table of runs and a record of each run that decided something.
