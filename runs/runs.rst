@@ -149,11 +149,51 @@ slow corner, hold the worst hold slack at the fast corner.
      - 0
      - 0 at detailed route; 68 after the ECO
      - 7,232 (global route stage)
+   * - ECO by full reroute
+     - ab3dd82
+     - sorong_dmap
+     - ECO, 0 router DRC; final stage stopped on DPL-0050 (``runs/top_signoff_rebuild.rst``)
+     - -1.7 (extracted, before the ECO)
+     - -4.5 (extracted, before the ECO)
+     - -4.2 (extracted, before the ECO)
+     - 0
+     - 0
+     - not recorded
+   * - sign-off of the ECO'd layout
+     - 3f71c4e
+     - sorong_dmap
+     - final; sign-off stopped with equiv, gatesim, grid and 19 slew pins failing (``runs/top_signoff_rebuild.rst``)
+     - +10.9 (final stage)
+     - 0
+     - +6.1 (final stage)
+     - 0
+     - 0
+     - 7,262
+   * - tree stage on
+     - b1c3746 to e45cda8
+     - sorong_dmap
+     - ECO stopped on GRT-0116 (``runs/top_signoff_rebuild.rst``)
+     - -10.7 (extracted, before the ECO)
+     - -17.7 (extracted, before the ECO)
+     - -2.9 (extracted, before the ECO)
+     - 0 at global route
+     - 0 at detailed route
+     - not recorded
+   * - run of record, release 1.0
+     - eb02629 (views 4fb0f59)
+     - sorong_dmap
+     - sign-off OPEN on ir (tool) alone (``runs/top_signoff_rebuild.rst``)
+     - +8.3
+     - 0
+     - +7.0
+     - local, in the ECO's incremental route
+     - 0
+     - 7,297.7
 
 Records: "Partition trial placement", "Top level trial placement", "Settings
 table lost under Yosys's reading", "Partition routed and signed off but for
 one item", "Top level: first route and sign-off", "Top level: IR drop, clock
 slew and the ECO stage", "Top level: hold repair volume, clock tree and the
 ECO's router stop", "Rebuild from a clean clone: partition and top on the
-flow of 7b9b25a", "Results of the layouts of 6fe5a42 (partition) and 1b5d503
+flow of 7b9b25a", "Top level: ECO by full reroute, three faults found by sign-off, and the top's sign-off", "Results of the layouts of 6fe5a42 (partition) and 1b5d503
 (top)".
