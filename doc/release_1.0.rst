@@ -40,7 +40,7 @@ Verdicts
    VERDICT_TOP_RELEASE
 3. The project's own checks (``make measure``, ``make flat``, ``make
    scan-sim``, ``make handoff``): flat timing PASS; scan flush and capture
-   SCAN_TOP; hand-off checks HANDOFF_BOTH; manufacturability FAIL at both
+   PASS (26,205 flops flushed on 20 chains; 11,153 of 11,153 top flops and every partition flop capture over 4 patterns); hand-off checks HANDOFF_BOTH; manufacturability FAIL at both
    levels (trunk rule); clock budgets FAIL (one branch); IR budget PASS with
    the spread figure, FAIL with the command's figure.
 

@@ -201,8 +201,12 @@ ps. Port reference gap (block mean less the top's own mean): -3.5 ps at SS,
 +12.9 ps at FF, against the top SDC's 10 ps hold allowance at the inputs;
 flat hold at the inputs passes.
 
-``make scan-sim``: every chain of both levels flushes; capture passes with
-the three gate-opening patterns (36 clock gates).
+``make scan-sim``: 26,205 flops on 20 chains flush; capture with the random
+pattern and the three gate-opening patterns (36 clock gates) reaches
+11,153 of 11,153 top flops and all 3,763 flops of each partition, 0
+mismatches. ``make -k signoff`` ended with exit 2, from ``make measure``,
+whose manufacturability, clock budget and IR budget (command's figure)
+items fail as listed in the pending list.
 
 Hold repair at the top in all: 1,980 + 269 + 243 = 2,492 buffers (the
 layout of 1b5d503 had 16,462 cells from hold repair).

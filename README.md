@@ -37,7 +37,8 @@ when the content of its inputs changes, so each result is the one a clean
 run of the last flow commit (eb02629) gives. The partition's stages and
 the top's up to its global route ran on unchanged inputs; the top was
 redone from its tree stage on eb02629's files. `make handoff` ran in a
-second clone of 4fb0f59 on this build's final databases.
+second clone of 4fb0f59 on this build's final databases. `make -k signoff`
+exits 2: `make measure` fails on the open own items listed below.
 
 | target | limit | measured | run |
 |---|---|---|---|
