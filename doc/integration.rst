@@ -193,9 +193,9 @@ synchronizer and is bounded by one period of its clock with no hold check.
 ``func`` the clock is 1.0 ns, and in ``shift`` ``clk`` runs at 10 ns.
 
 The timing models carry the same boundary as arcs against the ``clk`` or
-``pclk`` pin. Because the registers are clocked about 530 ps after the pin,
+``pclk`` pin. Because the registers are clocked about 485 ps after the pin,
 the setup values are negative and the hold values large (for example, setup
--340.0 ps and hold +373.7 ps at ``sym_data[0]``, SS, ``func``, in
+-275.7 ps and hold +304.9 ps at ``sym_data[0]``, rising, SS, ``func``, in
 ``checks/arcs.rpt``). They are
 consistent with the budgets once your clock reaches the block's pin that much
 ahead of your own registers.
@@ -428,8 +428,8 @@ inside the block as a lumped load and give the output pin that net's
 capacitance, and they carry the latest arrival only. In a trial of
 ``scripts/handoff_arcs.py`` with the stock tables on the current layout
 (``func``, SS), they read up to 32 ps later than flat timing (``sym_ready``).
-Among the outputs that ``checks/arcs.rpt`` lists, the earliest arrival comes
-up to 436.7 ps before the latest (``apb_prdata[0]``, SS). Output pins have no
+For example, at ``apb_prdata[0]`` (rising, SS) the earliest arrival comes
+372.6 ps before the latest (``checks/arcs.rpt``). Output pins have no
 capacitance in these models, so that a table's load is yours alone. Use the
 early model in your hold analysis at each corner.
 

@@ -40,7 +40,8 @@ Verdicts
    VERDICT_TOP_RELEASE
 3. The project's own checks (``make measure``, ``make flat``, ``make
    scan-sim``, ``make handoff``): flat timing PASS; scan flush and capture
-   PASS (26,205 flops flushed on 20 chains; 11,153 of 11,153 top flops and every partition flop capture over 4 patterns); hand-off checks HANDOFF_BOTH; manufacturability FAIL at both
+   PASS (26,205 flops flushed on 20 chains; 11,153 of 11,153 top flops and every partition flop capture over 4 patterns); hand-off checks PASS (the abstract's pins against the netlist and the DEF: 0 misses; 480
+   model figures within 5.0 ps of flat timing); manufacturability FAIL at both
    levels (trunk rule); clock budgets FAIL (one branch); IR budget PASS with
    the spread figure, FAIL with the command's figure.
 

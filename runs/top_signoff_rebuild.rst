@@ -212,5 +212,19 @@ Hold repair at the top in all: 1,980 + 269 + 243 = 2,492 buffers (the
 layout of 1b5d503 had 16,462 cells from hold repair).
 
 The hand-off views were built from this run's final databases with ``make
-handoff`` in a second clone of the same commit, with its ``HANDOFF_*``
-folders pointing at this build (see "Sorong-DMAP release 1.0").
+handoff`` in a second clone of commit 4fb0f59, with its ``HANDOFF_*``
+folders pointing at this build. The first attempt stopped in the timing
+models: ``apb_prdata[8] rise: no measured arrival at 1474.56 fF``, since
+the slew repair had given that output a ``BUFx16f`` driver whose table
+reaches 1,474.56 fF. Commit 4fb0f59 measures the arrivals up to 2,949 fF;
+the second attempt took 30 minutes beside the sign-off runs. Its checks::
+
+  checks/pins.rpt   verdict: PASS, 0 misses
+  checks/arcs.rpt   480 figures compared, 0 outside 5.0 ps
+                    verdict: PASS
+  rules/manufacturing_dmap_part.rpt    check_manufacturing: dmap_part: FAIL
+  rules/manufacturing_sorong_dmap.rpt  check_manufacturing: sorong_dmap: FAIL
+
+The arcs agree to 0.0 ps because the models' clock-to-output tables are the
+arrivals measured in flat sessions of the same netlists and SPEF; the input
+checks come from ``write_timing_model`` and agree as well.
