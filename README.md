@@ -140,7 +140,7 @@ what is missing.
 | `make part-place` | partition: synthesis, scan, floorplan, grid, placement, repair |
 | `make part-final part-views` | partition: clock tree, trunk, routing, GDS, netlist, SPEF, LEF and Liberty views |
 | `make top-place` | top level through placement, using the partition's views |
-| `make top-final` | top level: trunk and tree, trunk pre-route, routing, extraction and ECO, fill, netlist, SPEF, GDS |
+| `make top-final` | top level: trunk and tree, trunk pre-route, routing, extraction and ECO, slew stage by threshold flavor, fill, netlist, SPEF, GDS |
 | `make measure` | manufacturability, utilization, SLVT share, clock budgets, the top's IR drop with spread partition current, and the IR budget (`build/measure/`) |
 | `make flat` | flat timing and flat clock insertion and skew from both sign-off runs (`build/flat/`) |
 | `make scan-sim` | scan flush and capture on both final netlists (`build/scan_sim/`) |
