@@ -33,10 +33,11 @@ static IR drop, whose pending row has a `tool:` reason.
 clone of 7b9b25a, carried through the commits named in
 `runs/rebuild_a8600fa.rst` and `runs/top_signoff_rebuild.rst`. The clone
 was moved to each commit before the stage it changes ran; a stage is redone
-when the content of its inputs changes, so each result is the one a clean
-run of the last flow commit (eb02629) gives. The partition's stages and
-the top's up to its global route ran on unchanged inputs; the top was
-redone from its tree stage on eb02629's files. `make handoff` ran in a
+when the content of its inputs changes, so each stage ran on the inputs a
+clean run of the last flow commit (eb02629) gives it; no second clean run
+was made to compare. The partition's stages and the top's up to its repair
+stage ran once, on 7b9b25a's files; the top was redone from its tree stage
+on, ending with eb02629's files. `make handoff` ran in a
 second clone of 4fb0f59 on this build's final databases. `make -k signoff`
 exits 2: `make measure` fails on the open own items listed below.
 
