@@ -37,7 +37,8 @@ Verdicts
    27 checks. With ``--release``: SIGNOFF PASS, 28 checks.
 2. ``signoff run signoff/sorong_dmap.toml`` (``make signoff``): SIGNOFF
    OPEN, 27 checks pass; open: ``ir``. With ``--release``:
-   VERDICT_TOP_RELEASE
+   SIGNOFF FAIL, 28 checks pass; failed: ``ir``, since
+   an open item fails a release.
 3. The project's own checks (``make measure``, ``make flat``, ``make
    scan-sim``, ``make handoff``): flat timing PASS; scan flush and capture
    PASS (26,205 flops flushed on 20 chains; 11,153 of 11,153 top flops and every partition flop capture over 4 patterns); hand-off checks PASS (the abstract's pins against the netlist and the DEF: 0 misses; 480

@@ -21,7 +21,7 @@ static IR drop, whose pending row has a `tool:` reason.
    command ties each partition's whole current to the centres of its supply
    pin shapes and reads 2.5331% (VDD) and 3.6307% (VSS) against the top's
    1.5% share. `scripts/ir_spread.py` stands in and reads 1.116% and
-   1.171%. With `--release` the verdict is VERDICT_TOP_RELEASE.
+   1.171%. With `--release` the verdict is SIGNOFF FAIL (28 checks pass; failed: `ir`), since an open item fails a release.
 3. The project's own checks: flat timing passes in both modes at SS and FF;
    two own items stay open (`signoff/pending`): clock trunk wires below
    the trunk layers (partition 2 and 2, top 15 and 6) and the top region
