@@ -228,3 +228,10 @@ the second attempt took 30 minutes beside the sign-off runs. Its checks::
 The arcs agree to 0.0 ps because the models' clock-to-output tables are the
 arrivals measured in flat sessions of the same netlists and SPEF; the input
 checks come from ``write_timing_model`` and agree as well.
+
+Release runs (``signoff run ... --release --out build/signoff_release/NAME``
+in the clone of the run of record at 4fb0f59, beside the hand-off):
+
+1. ``dmap_part``: SIGNOFF PASS, 28 checks.
+2. ``sorong_dmap``: SIGNOFF FAIL, 28 checks pass; failed: ``ir`` (the open
+   ``tool:`` row; a release allows no open item).
