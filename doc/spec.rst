@@ -703,10 +703,20 @@ of its south edge. The insertion budget is split by branch, so that each
 branch takes at most 560 ps from the ``clk`` pin, 35 ps inside the 595 ps
 limit:
 
-1. the top region's tree root is reached in at most 240 ps, and its tree
-   takes at most 320 ps;
+1. the top region's tree root is reached in at most 250 ps, and its tree
+   takes at most 310 ps;
 2. each partition's ``clk`` pin is reached in at most 360 ps, and the
    partition's tree takes at most 200 ps.
+
+The top region's split was 240 ps and 320 ps until release 1.0. Its root is
+the farthest tap, 322 um of trunk from the ``clk`` pin against 221 um to the
+farthest partition's pin, behind the same four trunk stages as every tap and
+no padding. Routed, it read 241.0 ps, 32.5 ps over the tree stage's 208.5 ps
+on placement parasitics, while the tree below it took 243.5 to 293.9 ps
+(release 1.0 layout, trunk reports of the tree and final stages). Meeting
+240 ps would take a stage out of that branch alone and unbalance the
+trunk's structure, so 10 ps of the tree's share moves to the trunk; the
+branch total stays 560 ps.
 
 The partitions' taps are padded to arrive with the top region's registers.
 An even split (265 ps to every tap, 270 ps for every tree) does not hold: the

@@ -8,8 +8,8 @@ TRUNK_REPORT is the trunk report that the top's final stage writes
 budgets are those of the Sorong-DMAP specification, section 9.5:
 
 1. each partition's clk pin is reached in at most 360 ps;
-2. the top region's tree root is reached in at most 240 ps;
-3. the top region's tree takes at most 320 ps;
+2. the top region's tree root is reached in at most 250 ps;
+3. the top region's tree takes at most 310 ps;
 4. a partition's tree, read from its slow timing view, takes at most 200 ps.
 
 The check fails on a figure over its budget, on a missing tap or figure,
@@ -21,8 +21,8 @@ import sys
 
 # Budgets in ps (specification, section 9.5)
 PARTITION_TAP_LIMIT_PS = 360.0
-TOP_ROOT_LIMIT_PS = 240.0
-TOP_TREE_LIMIT_PS = 320.0
+TOP_ROOT_LIMIT_PS = 250.0
+TOP_TREE_LIMIT_PS = 310.0
 PARTITION_TREE_LIMIT_PS = 200.0
 PARTITION_TAPS = ("part0", "part1", "part2", "part3")
 

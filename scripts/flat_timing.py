@@ -10,8 +10,8 @@ register clock pin has a clock arrival and that every port delay counts from
 the mean clock arrival over the registers of both levels (Sorong-DMAP
 specification, section 8.5), reports setup and hold with the worst paths
 across and inside the partitions, and measures clock insertion delay and
-skew at the slow corner. The kit's sequential Liberty is read through a
-corrected copy written under the output folder (section 8.6).
+skew at each corner of the first mode. The kit's sequential Liberty is read
+through a corrected copy written under the output folder (section 8.6).
 
     flat_timing.py TOP_OUT BLOCK_OUT            the whole block
     flat_timing.py --alone BLOCK_OUT            a partition by itself
@@ -610,6 +610,57 @@ def figure(figures, key, scale=1000.0):
     return None if value is None else value * scale
 
 
+def clock_tree_lines(result, args, clock_failures):
+    """Lines of the clock tree report for one measured session; appends the
+    session's limit failures to clock_failures."""
+    lines = []
+    lines.append(f"## session {result['name']}")
+    lines.append(f"insertion of a sink is the mean of its early and late rising arrival from "
+                 f"the clock pin, driving cell of the SDC included; skew is the spread of that "
+                 f"figure over the sinks.")
+    if MAIN_CLOCK not in result["clocks"] or result["clocks"][MAIN_CLOCK]["sinks"] == 0:
+        raise CannotJudge(f"{result['name']}: no sinks of {MAIN_CLOCK} were read")
+    for clock, tree in sorted(result["clocks"].items()):
+        lines.append(f"clock {clock}: {tree['sinks']} register and SRAM clock pins read")
+        if tree["sinks"] == 0:
+            continue
+        lines.append(f"  max insertion {tree['max_ps']:.1f} ps at {tree['max_pin']}")
+        lines.append(f"  min insertion {tree['min_ps']:.1f} ps at {tree['min_pin']}")
+        lines.append(f"  skew {tree['skew_ps']:.1f} ps, mean {tree['mean_ps']:.1f} ps")
+        lines.append(f"  largest late arrival (5% derate) {tree['late_max_ps']:.1f} ps "
+                     f"at {tree['late_max_pin']}")
+        regions = sorted(region for sink_clock, region in result["sinks"] if sink_clock == clock)
+        for region in regions:
+            sinks = result["sinks"][(clock, region)]
+            high = max(sinks)
+            low = min(sinks)
+            lines.append(f"  {region:<9} {len(sinks):>6} pins, max {high[0]:.1f} ps "
+                         f"({high[1]}), min {low[0]:.1f} ps ({low[1]})")
+        if clock == MAIN_CLOCK:
+            if tree["max_ps"] > args.insertion_limit_ps:
+                clock_failures.append(f"{result['name']} {clock} insertion {tree['max_ps']:.1f} ps "
+                                      f"over {args.insertion_limit_ps:.0f} ps")
+            if tree["skew_ps"] > args.skew_limit_ps:
+                clock_failures.append(f"{result['name']} {clock} skew {tree['skew_ps']:.1f} ps "
+                                      f"over {args.skew_limit_ps:.0f} ps")
+        else:
+            lines.append(f"  not on {MAIN_CLOCK}: reported apart, no limit applied")
+    lines.append("")
+    if result["taps"]:
+        lines.append("taps: the first leaf pins behind each partition's clk pin, and the "
+                     "partition's tree below its tap (latest sink less the tap)")
+        for tap in result["taps"]:
+            sinks = result["sinks"].get((MAIN_CLOCK, tap["instance"]), [])
+            tree = f"{max(sinks)[0] - tap['insertion']:.1f} ps" if sinks else "no sinks"
+            lines.append(f"  {tap['instance']}: {tap['insertion']:.1f} ps "
+                         f"(late {tap['late']:.1f} ps) at {tap['pin']}; tree {tree}")
+    else:
+        lines.append("taps: none (no partition instances)")
+    lines.append("")
+    return lines
+
+
+
 def write_reports(plan, results, files_read, out_dir, args):
     """Writes flat_timing.rpt and clock_tree.rpt; returns the limit failures."""
     failures = []
@@ -739,53 +790,12 @@ def write_reports(plan, results, files_read, out_dir, args):
     measured = [result for result in results if result["clocks"]]
     if not measured:
         raise CannotJudge("no session measured the clock tree")
-    result = measured[0]
-    clock_lines.append(f"session {result['name']}: insertion of a sink is the mean of its early "
-                       f"and late rising arrival from the clock pin, driving cell of the SDC "
-                       f"included; skew is the spread of that figure over the sinks.")
     clock_lines.append(f"limits on {MAIN_CLOCK}: insertion {args.insertion_limit_ps:.0f} ps, "
-                       f"skew {args.skew_limit_ps:.0f} ps")
+                       f"skew {args.skew_limit_ps:.0f} ps, at every corner measured")
     clock_lines.append("")
     clock_failures = []
-    if MAIN_CLOCK not in result["clocks"] or result["clocks"][MAIN_CLOCK]["sinks"] == 0:
-        raise CannotJudge(f"no sinks of {MAIN_CLOCK} were read")
-    for clock, tree in sorted(result["clocks"].items()):
-        clock_lines.append(f"clock {clock}: {tree['sinks']} register and SRAM clock pins read")
-        if tree["sinks"] == 0:
-            continue
-        clock_lines.append(f"  max insertion {tree['max_ps']:.1f} ps at {tree['max_pin']}")
-        clock_lines.append(f"  min insertion {tree['min_ps']:.1f} ps at {tree['min_pin']}")
-        clock_lines.append(f"  skew {tree['skew_ps']:.1f} ps, mean {tree['mean_ps']:.1f} ps")
-        clock_lines.append(f"  largest late arrival (5% derate) {tree['late_max_ps']:.1f} ps "
-                           f"at {tree['late_max_pin']}")
-        regions = sorted(region for sink_clock, region in result["sinks"] if sink_clock == clock)
-        for region in regions:
-            sinks = result["sinks"][(clock, region)]
-            high = max(sinks)
-            low = min(sinks)
-            clock_lines.append(f"  {region:<9} {len(sinks):>6} pins, max {high[0]:.1f} ps "
-                               f"({high[1]}), min {low[0]:.1f} ps ({low[1]})")
-        if clock == MAIN_CLOCK:
-            if tree["max_ps"] > args.insertion_limit_ps:
-                clock_failures.append(f"{clock} insertion {tree['max_ps']:.1f} ps over "
-                                      f"{args.insertion_limit_ps:.0f} ps")
-            if tree["skew_ps"] > args.skew_limit_ps:
-                clock_failures.append(f"{clock} skew {tree['skew_ps']:.1f} ps over "
-                                      f"{args.skew_limit_ps:.0f} ps")
-        else:
-            clock_lines.append(f"  not on {MAIN_CLOCK}: reported apart, no limit applied")
-    clock_lines.append("")
-    if result["taps"]:
-        clock_lines.append("taps: the first leaf pins behind each partition's clk pin, and the "
-                           "partition's tree below its tap (latest sink less the tap)")
-        for tap in result["taps"]:
-            sinks = result["sinks"].get((MAIN_CLOCK, tap["instance"]), [])
-            tree = f"{max(sinks)[0] - tap['insertion']:.1f} ps" if sinks else "no sinks"
-            clock_lines.append(f"  {tap['instance']}: {tap['insertion']:.1f} ps "
-                               f"(late {tap['late']:.1f} ps) at {tap['pin']}; tree {tree}")
-    else:
-        clock_lines.append("taps: none (no partition instances)")
-    clock_lines.append("")
+    for result in measured:
+        clock_lines += clock_tree_lines(result, args, clock_failures)
     if plan["link_test"]:
         clock_lines.append("verdict: none (link test)")
     else:
@@ -855,14 +865,14 @@ def main():
         for path, digest in files_read:
             say(f"  {digest}  {path}")
 
-        # Sessions, the clock tree in the first mode at the slow corner
+        # Sessions, the clock tree in the first mode at every corner; the
+        # slow corner must be among them
         sessions = [(mode, corner) for mode in args.modes for corner in args.corners]
-        measure_at = (args.modes[0], SLOW_CORNER)
-        if measure_at not in sessions:
+        if (args.modes[0], SLOW_CORNER) not in sessions:
             raise CannotJudge(f"the clock tree is measured at {SLOW_CORNER}; add it to --corners")
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             futures = [pool.submit(run_session, plan, mode, corner, out_dir,
-                                   (mode, corner) == measure_at,
+                                   mode == args.modes[0],
                                    args.timeout)
                        for mode, corner in sessions]
             outcomes = [future.result() for future in futures]

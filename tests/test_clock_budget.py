@@ -20,7 +20,7 @@ CASES = os.path.join(REPOSITORY, "tests", "cases", "clock_budget")
 TESTS = [
     ("good.rpt", 0, ["PASS: every branch within its clock budget"]),
     ("over.rpt", 1, ["fault: tap part2 at 371.2 ps over 360 ps",
-                     "fault: top region tree at 329.7 ps over 320 ps", "FAIL: 2 faults"]),
+                     "fault: top region tree at 329.7 ps over 310 ps", "FAIL: 2 faults"]),
     ("missing_tap.rpt", 1, ["fault: no tap part3", "FAIL: 1 faults"]),
     ("unparsed.rpt", 1, ["fault: unparsed line: top tree spread unknown"]),
     ("absent.rpt", 1, ["FAIL: cannot read the trunk report"]),

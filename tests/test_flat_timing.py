@@ -168,11 +168,19 @@ def test_good(scratch):
     status, output = run_driver(CASE / "top", CASE / "part", scratch / "good")
     expect(status, output, flat_timing.EXIT_PASS, "flat_timing: PASS")
     report = (scratch / "good" / "clock_tree.rpt").read_text()
-    if "clock clk: 13 register and SRAM clock pins read" not in report:
-        raise Failure("the good case did not read 13 clock pins")
-    taps = [line for line in report.splitlines() if re.match(r"  u_part\d: .* at u_part", line)]
-    if len(taps) != 4:
-        raise Failure("the good case did not report four taps")
+    # The tree is measured in the first mode at each corner
+    sections = re.split(r"^## session ", report, flags=re.M)[1:]
+    names = sorted(section.split()[0] for section in sections)
+    if names != sorted(f"{flat_timing.MODES[0]}_{corner}" for corner in CORNERS):
+        raise Failure(f"the good case measured the tree in sessions {names}, not in the "
+                      f"first mode at each corner")
+    for section in sections:
+        if "clock clk: 13 register and SRAM clock pins read" not in section:
+            raise Failure("the good case did not read 13 clock pins in every session")
+        taps = [line for line in section.splitlines()
+                if re.match(r"  u_part\d: .* at u_part", line)]
+        if len(taps) != 4:
+            raise Failure("the good case did not report four taps in every session")
 
 
 def test_missing_spef(scratch):

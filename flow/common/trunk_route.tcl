@@ -636,3 +636,145 @@ proc protect_clock_trunks { nets } {
     }
     puts "trunk_route: [llength $nets] nets and [llength $cells] cells kept as routed"
 }
+
+# Repass of the nets left beyond the pin stub reach
+# A net that the pre-route leaves beyond the reach ran through a window of
+# another trunk net's pin beside its own: the windows of one pass are open
+# to every net routed in it. In a later session (the detailed router keeps
+# the first session's design, windows included, for a second call in the
+# same session) the nets beyond the reach are routed again, a set at a time
+# in which no net's windows meet another's, with windows at their own pins
+# only and every other trunk net fixed. A repass that leaves router DRC
+# markers, or routes a net other than its own, writes the earlier wires
+# back, so that a repass never makes the trunk worse. Each stage runs one
+# repass; the report gives the counts before and after.
+proc window_boxes { net reach } {
+    set boxes {}
+    foreach term [$net getITerms] {
+        foreach geometry [$term getGeometries] {
+            set rect [lindex $geometry 1]
+            lappend boxes [list [expr {[$rect xMin] - $reach}] [expr {[$rect yMin] - $reach}] \
+                [expr {[$rect xMax] + $reach}] [expr {[$rect yMax] + $reach}]]
+        }
+    }
+    return $boxes
+}
+proc boxes_meet { first second } {
+    foreach a $first {
+        lassign $a ax0 ay0 ax1 ay1
+        foreach b $second {
+            lassign $b bx0 by0 bx1 by1
+            if { $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1 } {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+proc repass_clock_trunks { nets bottom_layer top_layer pin_layer report_path } {
+    global tech block trunk_pin_stub_pitches
+
+    # Reach of the pin stub rule, as in route_clock_trunks
+    set lowest [$tech findLayer $bottom_layer]
+    if { [$lowest getDirection] eq "HORIZONTAL" } {
+        set pitch [$lowest getPitchY]
+    } else {
+        set pitch [$lowest getPitchX]
+    }
+    set reach [expr {$trunk_pin_stub_pitches * $pitch}]
+    set window [expr {$reach - $pitch}]
+
+    set faults_before [trunk_stub_faults $nets $bottom_layer $top_layer $reach]
+
+    # A set of nets whose windows meet no other's in the set, in name order.
+    # The windows are compared at the full reach, one pitch wider than the
+    # router's, so that two nets' via stacks do not share a window edge.
+    set chosen {}
+    set chosen_boxes {}
+    foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $faults_before] {
+        set boxes [window_boxes $net $reach]
+        set meets 0
+        foreach other $chosen_boxes {
+            if { [boxes_meet $boxes $other] } {
+                set meets 1
+                break
+            }
+        }
+        if { !$meets } {
+            lappend chosen $net
+            lappend chosen_boxes $boxes
+        }
+    }
+
+    set drc_count 0
+    set restored 0
+    set others 0
+    if { [llength $chosen] > 0 } {
+        set chosen_names {}
+        foreach net $chosen {
+            lappend chosen_names [$net getName]
+        }
+        puts "trunk_route: repass of [llength $chosen] of [llength $faults_before] nets beyond the reach: $chosen_names"
+
+        # Earlier wires, kept to write back
+        set saved [dict create]
+        foreach net $chosen {
+            dict set saved [$net getName] [lindex [read_wire_steps $net] 0]
+            odb::dbWire_destroy [$net getWire]
+        }
+
+        # Route the set alone: the other trunk nets are fixed, and the
+        # other nets have no guides in this session.
+        set drc_path [file rootname $report_path]_drc.rpt
+        set drc_count [route_trunk_pass $chosen $bottom_layer $top_layer $pin_layer $window $drc_path 1]
+
+        # Nothing routed but the set
+        foreach other [$block getNets] {
+            if { [$other getWire] ne "NULL" && [lsearch -exact $nets $other] < 0 } {
+                incr others
+            }
+        }
+        set unrouted 0
+        foreach net $chosen {
+            if { [$net getWire] eq "NULL" } {
+                incr unrouted
+            }
+        }
+        if { $drc_count > 0 || $others > 0 || $unrouted > 0 } {
+            puts "trunk_route: repass left $drc_count router DRC markers, $others other nets routed,\
+                $unrouted nets unrouted; the earlier wires are written back"
+            foreach other [$block getNets] {
+                if { [$other getWire] ne "NULL" && [lsearch -exact $nets $other] < 0 } {
+                    odb::dbWire_destroy [$other getWire]
+                }
+            }
+            dict for {name steps} $saved {
+                write_wire_steps [$block findNet $name] $steps FIXED
+            }
+            set restored 1
+        }
+        foreach net $chosen {
+            set_net_wire_type $net FIXED
+        }
+    }
+    set faults_after [trunk_stub_faults $nets $bottom_layer $top_layer $reach]
+
+    # Report
+    set handle [open $report_path w]
+    puts $handle "trunk_nets [llength $nets]"
+    puts $handle "trunk_layers $bottom_layer $top_layer"
+    puts $handle "nets_beyond_pin_stub_reach_before [llength $faults_before]"
+    puts $handle "nets_routed_again [llength $chosen]"
+    puts $handle "drc_markers $drc_count"
+    puts $handle "other_routed_nets $others"
+    puts $handle "earlier_wires_written_back $restored"
+    puts $handle "nets_beyond_pin_stub_reach_after [llength $faults_after]"
+    foreach net $faults_after {
+        puts $handle "  [$net getName]"
+    }
+    close $handle
+    puts "trunk_route: repass: [llength $faults_before] nets beyond the reach before, [llength $faults_after] after"
+    if { [llength $faults_after] > 0 } {
+        utl::warn FLW 916 "Trunk repass: [llength $faults_after] nets off the trunk layers beyond the pin stub reach"
+    }
+}

@@ -36,9 +36,13 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Clock trunk pre-route
 # The pin stub reach is four pitches of the lowest trunk layer: Sorong-DMAP
-# specification, section 9.6 item 2. One pass: in the partition a second
-# pass, with the net alone and the others fixed, left the same net beyond
-# the reach as the first.
+# specification, section 9.6 item 2. One pass in the pre-route session: a
+# second pass there, with the net alone and the others fixed, left the same
+# net beyond the reach as the first, since the detailed router keeps the
+# first call's blockages. The repass stages route such nets again, each in
+# a session of its own (trunk_repass.tcl).
 set trunk_route_end_iteration 64
 set trunk_pin_stub_pitches 4
 set trunk_route_passes 1
+# The level's trunk nets (trunk_route.tcl), for the repass stages
+set trunk_net_query {partition_trunk_nets clk}

@@ -64,11 +64,17 @@ PART_ROUTE_SETTINGS := $(PART_DIR)/route_settings.tcl flow/common/constraints.tc
 $(eval $(call part_stage,4_1_cts,cts,flow/common/cts.tcl flow/common/rules.tcl $(PART_ROUTE_SETTINGS),$(PART_BUILD)/repair/3_2_repair.odb))
 # Clock trunks routed and fixed ahead of the other nets
 $(eval $(call part_stage,4_2_trunk,trunk,$(PART_DIR)/clock_trunks.tcl flow/common/trunk_route.tcl $(PART_ROUTE_SETTINGS),$(PART_BUILD)/cts/4_1_cts.odb))
-$(eval $(call part_stage,5_1_grt,grt,flow/common/global_route.tcl flow/common/rules.tcl flow/common/trunk_route.tcl $(PART_ROUTE_SETTINGS),$(PART_BUILD)/trunk/4_2_trunk.odb))
+# Trunk nets left beyond the pin stub reach routed again, one repass a
+# session (flow/common/trunk_repass.tcl); a repass with nothing left to
+# route writes the database unchanged.
+$(eval $(call part_stage,4_3_trunk_repass1,trunk_repass1,flow/common/trunk_repass.tcl flow/common/trunk_route.tcl $(PART_ROUTE_SETTINGS),$(PART_BUILD)/trunk/4_2_trunk.odb))
+$(eval $(call part_stage,4_4_trunk_repass2,trunk_repass2,flow/common/trunk_repass.tcl flow/common/trunk_route.tcl $(PART_ROUTE_SETTINGS),$(PART_BUILD)/trunk_repass1/4_3_trunk_repass1.odb))
+PART_TRUNK := $(PART_BUILD)/trunk_repass2/4_4_trunk_repass2.odb
+$(eval $(call part_stage,5_1_grt,grt,flow/common/global_route.tcl flow/common/rules.tcl flow/common/trunk_route.tcl $(PART_ROUTE_SETTINGS),$(PART_TRUNK)))
 $(eval $(call part_stage,5_2_route,route,flow/common/detail_route.tcl $(PART_ROUTE_SETTINGS),$(PART_BUILD)/grt/5_1_grt.odb))
 $(eval $(call part_stage,6_final,final,flow/common/finish.tcl $(PART_ROUTE_SETTINGS),$(PART_BUILD)/route/5_2_route.odb))
 
-part-cts: $(PART_BUILD)/trunk/4_2_trunk.odb
+part-cts: $(PART_TRUNK)
 part-route: $(PART_BUILD)/route/5_2_route.odb
 
 # GDS: the final DEF streamed with the kit's cell layouts

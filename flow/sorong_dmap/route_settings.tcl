@@ -3,7 +3,7 @@
 # Clock trees
 # Insertion budget of the top region's tree below its root: Sorong-DMAP
 # specification, section 9.5.
-set clock_insertion_limit_ps 320
+set clock_insertion_limit_ps 310
 set sram_clock_pin clk
 set partition_clock_pin clk
 
@@ -16,17 +16,20 @@ set partition_clock_pin clk
 # Budgets by branch (specification, section 9.5): the partitions' taps, and
 # the top region's root.
 set trunk_tap_limit_ps 360
-set top_root_limit_ps 240
+set top_root_limit_ps 250
 set trunk_buffer BUFx24_ASAP7_75t_$clock_flavor
 set trunk_tap_driver BUFx12_ASAP7_75t_$clock_flavor
 set trunk_spine_y_um 2.43
 
 # Clock trunk pre-route (clock_trunks.tcl)
 # The pin stub reach is four pitches of the lowest trunk layer: Sorong-DMAP
-# specification, section 9.6 item 2. One pass, as in the partition.
+# specification, section 9.6 item 2. One pass in the pre-route session and
+# the repass stages after it, as in the partition.
 set trunk_route_end_iteration 64
 set trunk_pin_stub_pitches 4
 set trunk_route_passes 1
+# The level's trunk nets (trunk_route.tcl), for the repass stages
+set trunk_net_query [list top_trunk_nets clk $partition_master $partition_clock_pin]
 
 # Padding
 # Delay is only ever added: a tap or gate that arrives early gets padding
@@ -34,6 +37,12 @@ set trunk_route_passes 1
 # a light load; a chain repeats the slowest and ends with any of them.
 set trunk_padding_buffers {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set trunk_max_padding 12
+# A tap's padding buffers stand this far apart (centre to centre) on the
+# tap driver's row, west of it: the pre-route's pin windows of two chain
+# nets then do not meet. In the layout of release 1.0 the chains stood side
+# by side, and 8 of the 10 trunk nets left beyond the pin stub reach were
+# chain nets.
+set trunk_padding_spacing_um 2.0
 
 # pclk tree
 # pclk's registers stand in the west of the top region and along the south

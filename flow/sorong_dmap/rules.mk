@@ -112,7 +112,13 @@ TOP_ROUTE_SETTINGS := $(TOP_DIR)/route_settings.tcl $(TOP_DIR)/trunk.tcl $(TOP_D
 $(eval $(call top_stage,4_1_cts,cts,$(TOP_DIR)/cts.tcl flow/common/rules.tcl $(TOP_ROUTE_SETTINGS),$(TOP_BUILD)/repair/3_2_repair.odb))
 # Clock trunks routed and fixed ahead of the other nets
 $(eval $(call top_stage,4_2_trunk,trunk,$(TOP_DIR)/clock_trunks.tcl flow/common/trunk_route.tcl $(TOP_ROUTE_SETTINGS),$(TOP_BUILD)/cts/4_1_cts.odb))
-$(eval $(call top_stage,5_1_grt,grt,$(TOP_DIR)/global_route.tcl flow/common/rules.tcl flow/common/trunk_route.tcl $(TOP_ROUTE_SETTINGS),$(TOP_BUILD)/trunk/4_2_trunk.odb))
+# Trunk nets left beyond the pin stub reach routed again, one repass a
+# session (flow/common/trunk_repass.tcl); a repass with nothing left to
+# route writes the database unchanged.
+$(eval $(call top_stage,4_3_trunk_repass1,trunk_repass1,flow/common/trunk_repass.tcl flow/common/trunk_route.tcl $(TOP_ROUTE_SETTINGS),$(TOP_BUILD)/trunk/4_2_trunk.odb))
+$(eval $(call top_stage,4_4_trunk_repass2,trunk_repass2,flow/common/trunk_repass.tcl flow/common/trunk_route.tcl $(TOP_ROUTE_SETTINGS),$(TOP_BUILD)/trunk_repass1/4_3_trunk_repass1.odb))
+TOP_TRUNK := $(TOP_BUILD)/trunk_repass2/4_4_trunk_repass2.odb
+$(eval $(call top_stage,5_1_grt,grt,$(TOP_DIR)/global_route.tcl flow/common/rules.tcl flow/common/trunk_route.tcl $(TOP_ROUTE_SETTINGS),$(TOP_TRUNK)))
 $(eval $(call top_stage,5_2_route,route,$(TOP_DIR)/detail_route.tcl $(TOP_ROUTE_SETTINGS),$(TOP_BUILD)/grt/5_1_grt.odb))
 
 # Extraction and ECO rounds on the routed database

@@ -193,12 +193,20 @@ proc set_padding { points_name point_name masters } {
     }
 
     # Insert the new chain, from the target back to the head
+    # A point with a spacing (the trunk's taps) stands each buffer that far
+    # west of the one after it, so that no two of the chain's nets have
+    # pins side by side: each trunk net climbs to the trunk layers at its
+    # own pins (Sorong-DMAP specification, section 9.6 item 2).
+    set spacing [expr {[dict exists $point spacing] ? [dict get $point spacing] : 0}]
     set chain {}
     set head $target
+    set position 0
     foreach master_name [lreverse $masters] {
         incr padding_count
+        incr position
+        set x [expr {[dict get $point x] - $position * $spacing}]
         set inst [buffer_ahead_of $head clkpad_[dict get $point prefix]_$padding_count $master_name \
-            [dict get $point x] [dict get $point y]]
+            $x [dict get $point y]]
         set chain [linsert $chain 0 $inst]
         set head [buffer_input $inst]
     }
@@ -366,7 +374,7 @@ proc free_x_on_row { x y width } {
 # wires, which the padding then evens out.
 proc build_clk_trunk { root_inst } {
     global block site trunk_buffer trunk_tap_driver trunk_spine_y_um partition_master
-    global partition_clock_pin padding_count
+    global partition_clock_pin padding_count trunk_padding_spacing_um
     set row_height [$site getHeight]
     set core [$block getCoreArea]
     set spine_y [expr {[$core yMin] + [um_to_dbu [expr {$trunk_spine_y_um - [dbu_to_um [$core yMin]]}]]}]
@@ -441,7 +449,7 @@ proc build_clk_trunk { root_inst } {
         $sink connect $net
         set pad_before [expr {$name eq "top" ? $sink : [buffer_input $driver]}]
         dict set ::trunk_taps $name [dict create sink $sink pad_before $pad_before offset 0.0 \
-            x $driver_x y $driver_y prefix $name padding {}]
+            x $driver_x y $driver_y prefix $name padding {} spacing [um_to_dbu $trunk_padding_spacing_um]]
         puts [format "trunk: tap %s at %.3f %.3f um, driven from %s" $name [dbu_to_um $x] \
             [dbu_to_um $driver_y] [$branch getName]]
     }
