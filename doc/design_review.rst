@@ -219,3 +219,35 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
        still over the limit to a faster flavor of the same outline.
      - sign-off ``electrical`` of the top
      - see the README
+   * - DR-21
+     - The top's trunk padding buffers stood side by side beside their tap
+       drivers, so the pin windows of neighbouring chain nets met and the
+       pre-route took 10 of 32 trunk nets through another net's window:
+       15 wires and 6 vias below M6 in the release 1.0 layout.
+     - medium
+     - A tap's padding buffers stand 2.0 um apart on the tap driver's row.
+     - trial of the tree and trunk stages on the release's placed top: 0
+       of 32 nets beyond the pin stub reach; ``make measure`` on the clean
+       run
+     - @DR21@
+   * - DR-22
+     - A second trunk pass in the pre-route's own session left the
+       partition's one stray net (``clknet_1_1_0_clk``, 2 wires and 2 vias
+       below M4) where it was: the detailed router keeps the first call's
+       pin window blockages in the session.
+     - medium
+     - Two repass stages at each level, each a session of its own, route
+       such nets again with windows at their own pins only, and write the
+       earlier wires back if the router leaves DRC markers.
+     - trial on the release's partition trunk (1 net to 0); trial on the
+       release's top trunk (2 markers, wires written back unchanged);
+       repass reports of the clean run
+     - @DR22@
+   * - DR-23
+     - Flat timing measured the clock tree at SS only; at FF it gave the
+       mean.
+     - low
+     - ``scripts/flat_timing.py`` measures insertion and skew in the first
+       mode at every corner and judges both; its test checks both sessions.
+     - ``make flat`` with its tests (12 of 12)
+     - @DR23@

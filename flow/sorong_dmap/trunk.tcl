@@ -173,6 +173,79 @@ proc padding_configurations { } {
     }
     return $configurations
 }
+# Free span on a row
+# The left edge nearest to left_x (database units) at which a cell of the
+# given width fits on the row whose bottom is row_y, one site clear of every
+# other cell on the row; searched site by site, west and east in turn, up to
+# trunk_padding_search_um.
+proc free_left_on_row { left_x row_y width skip } {
+    global block site trunk_padding_search_um
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    set core [$block getCoreArea]
+    set reach [um_to_dbu $trunk_padding_search_um]
+    set spans {}
+    foreach inst [$block getInsts] {
+        if { $inst eq $skip } {
+            continue
+        }
+        set box [$inst getBBox]
+        if { [$box yMin] < $row_y + $row_height && [$box yMax] > $row_y
+             && [$box xMax] > $left_x - $reach - $width && [$box xMin] < $left_x + $reach + $width } {
+            lappend spans [list [expr {[$box xMin] - $site_width}] [expr {[$box xMax] + $site_width}]]
+        }
+    }
+    set origin [expr {[$core xMin] + (($left_x - [$core xMin]) / $site_width) * $site_width}]
+    set steps [expr {$reach / $site_width}]
+    for {set step 0} {$step <= $steps} {incr step} {
+        foreach left [list [expr {$origin - $step * $site_width}] [expr {$origin + $step * $site_width}]] {
+            if { $left < [$core xMin] || $left + $width > [$core xMax] } {
+                continue
+            }
+            set free 1
+            foreach span $spans {
+                if { $left < [lindex $span 1] && $left + $width > [lindex $span 0] } {
+                    set free 0
+                    break
+                }
+            }
+            if { $free } {
+                return $left
+            }
+        }
+    }
+    utl::error FLW 817 [format "No free span of %.3f um within %.1f um of %.3f um on the row at %.3f um" \
+        [dbu_to_um $width] $trunk_padding_search_um [dbu_to_um $left_x] [dbu_to_um $row_y]]
+}
+
+# Padding buffer held on its own row
+# The detailed placer moved a padding buffer whose spot was taken to the
+# next row down, under an M6 strap, where its via stack to the trunk layers
+# shorted the strap (trunk pre-route of the first clean run of this flow).
+# The buffer goes to the nearest free span on the row it was put on, with
+# the row's orientation, and is placed FIRM, which the detailed placer does
+# not move.
+proc hold_on_own_row { inst } {
+    global block
+    set master [$inst getMaster]
+    lassign [$inst getLocation] left row_y
+    set orient ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if { [$box yMin] == $row_y && [$box xMin] <= $left && [$box xMax] >= $left + [$master getWidth] } {
+            set orient [$row getOrient]
+            break
+        }
+    }
+    if { $orient eq "" } {
+        utl::error FLW 818 "No row under padding buffer [$inst getName]"
+    }
+    set free_left [free_left_on_row $left $row_y [$master getWidth] $inst]
+    $inst setOrient $orient
+    $inst setLocation $free_left $row_y
+    $inst setPlacementStatus FIRM
+}
+
 proc set_padding { points_name point_name masters } {
     global padding_count
     upvar #0 $points_name points
@@ -198,15 +271,19 @@ proc set_padding { points_name point_name masters } {
     # pins side by side: each trunk net climbs to the trunk layers at its
     # own pins (Sorong-DMAP specification, section 9.6 item 2).
     set spacing [expr {[dict exists $point spacing] ? [dict get $point spacing] : 0}]
+    # Each buffer's place counts from where the one after it stands.
     set chain {}
     set head $target
-    set position 0
+    set x [dict get $point x]
     foreach master_name [lreverse $masters] {
         incr padding_count
-        incr position
-        set x [expr {[dict get $point x] - $position * $spacing}]
+        set x [expr {$x - $spacing}]
         set inst [buffer_ahead_of $head clkpad_[dict get $point prefix]_$padding_count $master_name \
             $x [dict get $point y]]
+        if { $spacing > 0 } {
+            hold_on_own_row $inst
+            set x [expr {[lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth] / 2}]
+        }
         set chain [linsert $chain 0 $inst]
         set head [buffer_input $inst]
     }
