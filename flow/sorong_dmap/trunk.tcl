@@ -175,10 +175,12 @@ proc padding_configurations { } {
 }
 # Free span on a row
 # The left edge nearest to left_x (database units) at which a cell of the
-# given width fits on the row whose bottom is row_y, one site clear of every
-# other cell on the row; searched site by site, west and east in turn, up to
-# trunk_padding_search_um.
-proc free_left_on_row { left_x row_y width skip } {
+# given width fits inside one of the row segments at row_y (each a list of
+# xMin, xMax and orientation), one site clear of every other cell on the
+# row; searched site by site, west and east in turn, up to
+# trunk_padding_search_um. Returns the left edge and the segment's
+# orientation.
+proc free_left_on_row { left_x row_y width skip segments } {
     global block site trunk_padding_search_um
     set site_width [$site getWidth]
     set row_height [$site getHeight]
@@ -199,7 +201,15 @@ proc free_left_on_row { left_x row_y width skip } {
     set steps [expr {$reach / $site_width}]
     for {set step 0} {$step <= $steps} {incr step} {
         foreach left [list [expr {$origin - $step * $site_width}] [expr {$origin + $step * $site_width}]] {
-            if { $left < [$core xMin] || $left + $width > [$core xMax] } {
+            set orient ""
+            foreach segment $segments {
+                lassign $segment x0 x1 segment_orient
+                if { $left >= $x0 && $left + $width <= $x1 } {
+                    set orient $segment_orient
+                    break
+                }
+            }
+            if { $orient eq "" } {
                 continue
             }
             set free 1
@@ -210,7 +220,7 @@ proc free_left_on_row { left_x row_y width skip } {
                 }
             }
             if { $free } {
-                return $left
+                return [list $left $orient]
             }
         }
     }
@@ -220,27 +230,26 @@ proc free_left_on_row { left_x row_y width skip } {
 
 # Padding buffer held on its own row
 # The detailed placer moved a padding buffer whose spot was taken to the
-# next row down, under an M6 strap, where its via stack to the trunk layers
-# shorted the strap (trunk pre-route of the first clean run of this flow).
-# The buffer goes to the nearest free span on the row it was put on, with
-# the row's orientation, and is placed FIRM, which the detailed placer does
+# next row down, under an M6 strap, where its via stack shorted the strap
+# (trunk pre-route of the first clean run of this flow). The buffer goes to
+# the nearest free span on the row it was put on, inside a row segment and
+# with its orientation, and is placed FIRM, which the detailed placer does
 # not move.
 proc hold_on_own_row { inst } {
     global block
     set master [$inst getMaster]
     lassign [$inst getLocation] left row_y
-    set orient ""
+    set segments {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        if { [$box yMin] == $row_y && [$box xMin] <= $left && [$box xMax] >= $left + [$master getWidth] } {
-            set orient [$row getOrient]
-            break
+        if { [$box yMin] == $row_y } {
+            lappend segments [list [$box xMin] [$box xMax] [$row getOrient]]
         }
     }
-    if { $orient eq "" } {
-        utl::error FLW 818 "No row under padding buffer [$inst getName]"
+    if { [llength $segments] == 0 } {
+        utl::error FLW 818 "No row at the height of padding buffer [$inst getName]"
     }
-    set free_left [free_left_on_row $left $row_y [$master getWidth] $inst]
+    lassign [free_left_on_row $left $row_y [$master getWidth] $inst $segments] free_left orient
     $inst setOrient $orient
     $inst setLocation $free_left $row_y
     $inst setPlacementStatus FIRM
