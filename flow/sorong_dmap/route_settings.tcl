@@ -43,10 +43,14 @@ set trunk_max_padding 12
 # by side, and 8 of the 10 trunk nets left beyond the pin stub reach were
 # chain nets.
 set trunk_padding_spacing_um 2.0
-# Each stands on its tap driver's row, on the nearest free span found
-# within this reach of its place: the detailed placer once moved one to the
-# row below, under an M6 strap, where its via stack shorted the strap.
-set trunk_padding_search_um 20.0
+# Each stands on its tap driver's row (the root's for the top region), on
+# the nearest free span found within this reach of its place: the detailed
+# placer once moved one to the row below, under an M6 strap, where its via
+# stack shorted the strap.
+set trunk_padding_search_um 40.0
+# Free distance between any two of the trunk's cells on a row: more than
+# twice the pin stub reach (0.256 um) beside the pins inside the cells.
+set trunk_padding_clearance_um 1.0
 
 # pclk tree
 # pclk's registers stand in the west of the top region and along the south

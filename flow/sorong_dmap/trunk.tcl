@@ -177,15 +177,16 @@ proc padding_configurations { } {
 # The left edge nearest to left_x (database units) at which a cell of the
 # given width fits inside one of the row segments at row_y (each a list of
 # xMin, xMax and orientation), one site clear of every other cell on the
-# row; searched site by site, west and east in turn, up to
+# row and trunk_padding_clearance_um clear of the trunk's own cells; searched site by site, west and east in turn, up to
 # trunk_padding_search_um. Returns the left edge and the segment's
 # orientation.
 proc free_left_on_row { left_x row_y width skip segments } {
-    global block site trunk_padding_search_um
+    global block site trunk_padding_search_um trunk_padding_clearance_um
     set site_width [$site getWidth]
     set row_height [$site getHeight]
     set core [$block getCoreArea]
     set reach [um_to_dbu $trunk_padding_search_um]
+    set clearance [um_to_dbu $trunk_padding_clearance_um]
     set spans {}
     foreach inst [$block getInsts] {
         if { $inst eq $skip } {
@@ -193,8 +194,10 @@ proc free_left_on_row { left_x row_y width skip segments } {
         }
         set box [$inst getBBox]
         if { [$box yMin] < $row_y + $row_height && [$box yMax] > $row_y
-             && [$box xMax] > $left_x - $reach - $width && [$box xMin] < $left_x + $reach + $width } {
-            lappend spans [list [expr {[$box xMin] - $site_width}] [expr {[$box xMax] + $site_width}]]
+             && [$box xMax] > $left_x - $reach - $width - $clearance && [$box xMin] < $left_x + $reach + $width + $clearance } {
+            # The trunk's own cells keep the wider clearance
+            set margin [expr {[regexp {^clk(trunk|pad)_} [$inst getName]] ? $clearance : $site_width}]
+            lappend spans [list [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]]
         }
     }
     set origin [expr {[$core xMin] + (($left_x - [$core xMin]) / $site_width) * $site_width}]
@@ -280,15 +283,24 @@ proc set_padding { points_name point_name masters } {
     # pins side by side: each trunk net climbs to the trunk layers at its
     # own pins (Sorong-DMAP specification, section 9.6 item 2).
     set spacing [expr {[dict exists $point spacing] ? [dict get $point spacing] : 0}]
-    # Each buffer's place counts from where the one after it stands.
+    # Each buffer's place counts from where the one after it stands; with a
+    # spacing, the first counts from the target's cell (the tap driver, or
+    # the top region's root), on that cell's row, where the detailed placer
+    # has put it by then.
     set chain {}
     set head $target
     set x [dict get $point x]
+    set y [dict get $point y]
+    if { $spacing > 0 } {
+        set anchor [$target getInst]
+        lassign [$anchor getLocation] anchor_left y
+        set x [expr {$anchor_left + [[$anchor getMaster] getWidth] / 2}]
+    }
     foreach master_name [lreverse $masters] {
         incr padding_count
         set x [expr {$x - $spacing}]
         set inst [buffer_ahead_of $head clkpad_[dict get $point prefix]_$padding_count $master_name \
-            $x [dict get $point y]]
+            $x $y]
         if { $spacing > 0 } {
             hold_on_own_row $inst
             set x [expr {[lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth] / 2}]
