@@ -54,9 +54,28 @@ proc repair_round { } {
 set worst_setup [sta::worst_slack -max]
 set worst_hold [sta::worst_slack -min]
 puts [format "global_route: setup %.1f ps, hold %.1f ps before repair" $worst_setup $worst_hold]
+# Partitions open to repair
+# The trunk stage sets every cell on a trunk net do-not-touch, the
+# partitions among them, whose pins then refuse repair buffers: hold repair
+# here stopped so in the clean run of ec243eb (RSZ-3006 on a net into
+# u_part0/sym_data[40]), as the ECO once did. The partitions are FIXED
+# blocks that repair cannot move or resize; they are closed again after it.
+proc set_partitions_do_not_touch { value } {
+    global block partition_master
+    set count 0
+    foreach inst [$block getInsts] {
+        if { [[$inst getMaster] getName] eq $partition_master } {
+            $inst setDoNotTouch $value
+            incr count
+        }
+    }
+    return $count
+}
 if { $worst_setup < $setup_margin_ps || $worst_hold < $hold_margin_ps } {
     set fixed_wires [save_fixed_wires]
+    puts "global_route: [set_partitions_do_not_touch 0] partitions open to repair"
     repair_round
+    set_partitions_do_not_touch 1
     restore_fixed_wires $fixed_wires
 }
 set placement_faults [check_placement -verbose]
