@@ -242,7 +242,9 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
      - trial on the release's partition trunk (1 net to 0); trial on the
        release's top trunk (2 markers, wires written back unchanged);
        repass reports of the clean run
-     - @DR22@
+     - closed: in the clean run of b463ddb the repass took the partition's
+       one stray net from 1 to 0 and the top's 3 from 3 to 0, with 0 router
+       DRC markers (``runs/clean_signoff.rst``)
    * - DR-23
      - Flat timing measured the clock tree at SS only; at FF it gave the
        mean.

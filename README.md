@@ -27,6 +27,16 @@ static IR drop, whose pending row has a `tool:` reason.
    the trunk layers (partition 2 and 2, top 15 and 6) and the top region
    root's clock budget (241.0 ps against 240 ps).
 
+## Clean run of b463ddb (in progress)
+
+The figures below are still those of release 1.0. A run of `make -k -j2
+signoff` from an empty `build/` in a clone (first invocation at 8c65527,
+resumed after three flow fixes, last at b463ddb) has so far given:
+`dmap_part` SIGNOFF PASS (27 checks), setup +78.1 ps (SS), hold +2.2 ps
+(FF); manufacturability 0 / 0 / 0 on the partition's final database and on
+the top's routed database (`scripts/check_manufacturing.py`). The top's ECO,
+sign-off and the own checks were still running at this commit.
+
 ## The run behind the figures
 
 `make -k -j2 signoff` at 8 threads a stage, from an empty `build/` in a
