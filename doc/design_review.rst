@@ -229,7 +229,7 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
      - trial of the tree and trunk stages on the release's placed top: 0
        of 32 nets beyond the pin stub reach; ``make measure`` on the clean
        run
-     - @DR21@
+     - see the README (clean run of b463ddb)
    * - DR-22
      - A second trunk pass in the pre-route's own session left the
        partition's one stray net (``clknet_1_1_0_clk``, 2 wires and 2 vias
@@ -252,4 +252,4 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
      - ``scripts/flat_timing.py`` measures insertion and skew in the first
        mode at every corner and judges both; its test checks both sessions.
      - ``make flat`` with its tests (12 of 12)
-     - @DR23@
+     - see the README (clean run of b463ddb)
