@@ -137,8 +137,11 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
        clock cells at the top.
      - ``scripts/check_clock_budget.py`` on the final trunk report; flat
        insertion and skew (``make flat``)
-     - trial within every branch budget (taps 301 to 311 ps, root 209 ps,
-       tree 229 to 300 ps); final: see the README
+     - closed: the split moved to 250 ps for the top region's root and
+       310 ps for its tree (specification, section 9.5) after release 1.0
+       read the root at 241.0 ps; clean run of b463ddb: taps 327.1 to
+       354.2 ps, root 242.4 ps, tree 230.0 to 276.1 ps, partition tree
+       152.3 to 190.1 ps (``runs/clean_signoff.rst``)
    * - DR-13
      - The global router's layer range does not bind the detailed router:
        trunk wires below the trunk layers (partition 70 / 79, top 1,442 /
@@ -148,9 +151,9 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
        stage routes them first on their two layers and fixes them at both
        levels.
      - ``scripts/check_manufacturing.py`` on the routed databases
-     - open: the partition trial kept 2 wires / 2 vias off the layers after
-       its trunk stage; the top trial left 17 of 32 nets with 1 to 5 shapes
-       beyond the pin stub reach (``runs/top_tree_hold.rst``)
+     - closed with DR-21 and DR-22: 0 wires and 0 vias off the trunk
+       layers at both levels in the clean run of b463ddb (final databases,
+       ``runs/clean_signoff.rst``)
    * - DR-14
      - Flat timing read shift-mode hold at -5.1 ps on 15 ``sym_data`` inputs
        that the top alone passed: the two count the port delay from
@@ -229,7 +232,9 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
      - trial of the tree and trunk stages on the release's placed top: 0
        of 32 nets beyond the pin stub reach; ``make measure`` on the clean
        run
-     - see the README (clean run of b463ddb)
+     - closed: the top's trunk stage left 3 nets beyond the reach (one
+       of them a chain net), the repass 0; the final database reads 0
+       wires and 0 vias below M6 (clean run of b463ddb)
    * - DR-22
      - A second trunk pass in the pre-route's own session left the
        partition's one stray net (``clknet_1_1_0_clk``, 2 wires and 2 vias
@@ -252,4 +257,5 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
      - ``scripts/flat_timing.py`` measures insertion and skew in the first
        mode at every corner and judges both; its test checks both sessions.
      - ``make flat`` with its tests (12 of 12)
-     - see the README (clean run of b463ddb)
+     - closed: clean run of b463ddb, SS 522.3 ps / 78.2 ps and FF
+       347.2 ps / 54.9 ps against 595 ps / 100 ps

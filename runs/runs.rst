@@ -189,6 +189,26 @@ slow corner, hold the worst hold slack at the fast corner.
      - local, in the ECO's incremental route
      - 0
      - 7,297.7
+   * - clean run
+     - b463ddb (first invocation 8c65527)
+     - dmap_part
+     - sign-off PASS (``runs/clean_signoff.rst``)
+     - +78.1
+     - 0
+     - +2.2
+     - not recorded
+     - 0
+     - 3,516.6
+   * - clean run
+     - b463ddb (first invocation 8c65527)
+     - sorong_dmap
+     - sign-off OPEN on ir (tool) alone (``runs/clean_signoff.rst``)
+     - +7.0
+     - 0
+     - +5.1
+     - not recorded
+     - 0
+     - 7,300.4
 
 Records: "Partition trial placement", "Top level trial placement", "Settings
 table lost under Yosys's reading", "Partition routed and signed off but for
@@ -196,4 +216,5 @@ one item", "Top level: first route and sign-off", "Top level: IR drop, clock
 slew and the ECO stage", "Top level: hold repair volume, clock tree and the
 ECO's router stop", "Rebuild from a clean clone: partition and top on the
 flow of 7b9b25a", "Top level: ECO by full reroute, three faults found by sign-off, and the top's sign-off", "Results of the layouts of 6fe5a42 (partition) and 1b5d503
-(top)".
+(top)", "Clean run: trunk rule at both levels, both levels signed off from
+an empty build".
