@@ -204,6 +204,13 @@ top-gds: $(TOP_FINAL)/6_final.gds
 top-clean:
 	rm -rf $(TOP_BUILD)
 
+# Trunk trace: the clock path to each tap on the final database, a report
+# that changes no result (flow/sorong_dmap/trunk_trace.tcl)
+.PHONY: top-trunk-trace
+top-trunk-trace: $(TOP_FINAL)/6_final.odb $(TOP_COMMON)/links.stamp
+	TRACE_SPEF=$(TOP_FINAL)/6_final.spef FLOW_COMMON=$(TOP_COMMON) \
+	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD)/trunk_trace,trunk_trace,$(TOP_DIR)/trunk_trace.tcl,$(TOP_FINAL)/6_final.odb,$(TOP_SDC))
+
 # Pictures of the placed levels
 .PHONY: pictures
 runs/sorong_dmap_placed.png: $(TOP_BUILD)/repair/3_2_repair.odb scripts/layout_png.py
