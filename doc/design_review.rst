@@ -259,3 +259,24 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
      - ``make flat`` with its tests (12 of 12)
      - closed: clean run of b463ddb, SS 522.3 ps / 78.2 ps and FF
        347.2 ps / 54.9 ps against 595 ps / 100 ps
+   * - DR-24
+     - Flat skew at SS rose from 51.9 ps (release 1.0) to 78.2 ps; tap
+       part3 arrives last, 5.8 ps inside its 360 ps budget.
+     - low
+     - None built. Cause: routed trunk wire that the padding was not
+       balanced against (east branch 10 um further from the middle
+       buffer, part3's padding on one 115 um net with the top region's
+       tap, padding steps of about 20 ps). Fixes named in the record.
+     - trunk trace of two final databases and one tree-stage database
+       (``runs/trunk_skew.rst``)
+     - open: run of ff1adf2, skew 72.8 ps at SS, tap part3 349.6 ps
+   * - DR-25
+     - Two runs of the top on equal inputs at 8 threads differ: the tree
+       stage's mirroring pass flipped 20,921 cells in one and 20,922 in
+       the other.
+     - low
+     - None. Figures are named by the run that made them.
+     - runs of b463ddb and ff1adf2 compared stage by stage
+       (``runs/single_run_signoff.rst``)
+     - open: slacks differ by up to 1.7 ps, tap arrivals by up to 8.2 ps;
+       the partition repeats exactly

@@ -468,12 +468,13 @@ Open items
 2. The manufacturability check finds clock trunk wires and vias below the
    trunk layers: 2 and 2 in the partition, 15 and 6 in the top (the reports
    in ``rules/``). Padding and the reserved tracks are clean. The later
-   clean run of b463ddb reads 0 and 0 at both levels; the hand-off views
-   were not written again from it.
+   one-invocation run of ff1adf2 reads 0 and 0 at both levels, and
+   ``make handoff`` on its databases wrote views whose checks pass; those
+   views are not release 1.0.
 3. The top region's tree root arrives at 241.0 ps against its 240 ps branch
    budget; flat insertion and skew are within their limits. The split is
-   now 250 ps and 310 ps (specification, section 9.5); the clean run of
-   b463ddb reads 242.4 ps.
+   now 250 ps and 310 ps (specification, section 9.5); the run of ff1adf2
+   reads 238.8 ps.
 4. The SRAMs of the kit have no layout, so the GDS holds the cells
    ``fakeram_256x64`` and ``fakeram_256x128`` empty. Place your own
    memories' layout there. Their timing views are typical only, derated by

@@ -209,6 +209,26 @@ slow corner, hold the worst hold slack at the fast corner.
      - not recorded
      - 0
      - 7,300.4
+   * - one-invocation run
+     - ff1adf2
+     - dmap_part
+     - sign-off PASS (``runs/single_run_signoff.rst``)
+     - +78.1
+     - 0
+     - +2.2
+     - not recorded
+     - 0
+     - 3,516.6
+   * - one-invocation run
+     - ff1adf2
+     - sorong_dmap
+     - sign-off OPEN on ir (tool) alone (``runs/single_run_signoff.rst``)
+     - +8.7
+     - 0
+     - +6.7
+     - not recorded
+     - 0
+     - 7,300.7
 
 Records: "Partition trial placement", "Top level trial placement", "Settings
 table lost under Yosys's reading", "Partition routed and signed off but for
@@ -217,4 +237,5 @@ slew and the ECO stage", "Top level: hold repair volume, clock tree and the
 ECO's router stop", "Rebuild from a clean clone: partition and top on the
 flow of 7b9b25a", "Top level: ECO by full reroute, three faults found by sign-off, and the top's sign-off", "Results of the layouts of 6fe5a42 (partition) and 1b5d503
 (top)", "Clean run: trunk rule at both levels, both levels signed off from
-an empty build".
+an empty build", "One sign-off run from an empty build folder: ff1adf2",
+"Flat skew at SS: why tap part3 arrives last".

@@ -13,16 +13,16 @@ dmap_part,synth_cells,23471
 dmap_part,timed_endpoints,15784
 dmap_part,wire_length_um,127185
 sorong_dmap,bench_sym_per_kcycle,4000
-sorong_dmap,cell_area_um2,7300.41
+sorong_dmap,cell_area_um2,7300.72
 sorong_dmap,core_area_um2,69133.7
 sorong_dmap,die_area_um2,70182.1
 sorong_dmap,excepted_endpoints,84
 sorong_dmap,exceptions,9
-sorong_dmap,hold_slack_ns,0.005133
+sorong_dmap,hold_slack_ns,0.006669
 sorong_dmap,max_delays_ns,11
 sorong_dmap,period_ns,1
-sorong_dmap,power_mw,223.272
-sorong_dmap,setup_slack_ns,0.00704
+sorong_dmap,power_mw,223.226
+sorong_dmap,setup_slack_ns,0.008686
 sorong_dmap,synth_cells,36267
 sorong_dmap,timed_endpoints,48402
-sorong_dmap,wire_length_um,603475
+sorong_dmap,wire_length_um,601214
