@@ -108,8 +108,12 @@ Repeatability
    iteration, the router's result differs, the sign-off slacks move by up
    to 1.7 ps and the clock arrivals at the taps by up to 8.2 ps (part0,
    333.1 to 324.9 ps). So a repeated run of the top gives close
-   figures, not equal ones; the cause inside the placer was not looked
-   into.
+   figures, not equal ones. The OpenROAD project's pull request 10573,
+   "dpl: make optimize_mirroring deterministic" (merged June 2026), names
+   the same pass; whether the installed OpenROAD (26Q2) carries it was not
+   checked. The same pass runs in the placement and repair stages of both
+   levels, whose results were equal in both runs. Leaving it out of the
+   top's tree stage would remove this difference; that was not tried.
 
 Excerpts
 --------
