@@ -187,11 +187,21 @@ $(TOP_BUILD)/vt/5_6_vt.odb: $(TOP_BUILD)/vt/inputs.stamp $(TOP_COMMON)/links.sta
 	ECO_SPEF=$(TOP_BUILD)/extract_vt/5_5_extract.spef FLOW_COMMON=$(TOP_COMMON) \
 	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD)/vt,5_6_vt,$(TOP_DIR)/vt_swap.tcl,$(TOP_BUILD)/eco/5_4_eco.odb,$(TOP_SDC))
 
-$(eval $(call top_stage,6_final,final,$(TOP_DIR)/finish.tcl $(TOP_ROUTE_SETTINGS),$(TOP_BUILD)/vt/5_6_vt.odb))
+# Repeaters on long nets that the flavor stage left over its slew target:
+# the same extraction holds, since the swaps change no wire.
+$(TOP_BUILD)/slew_fix/inputs.stamp: $(TOP_BUILD)/vt/5_6_vt.odb FORCE
+	@$(STAMP) $@ $(TOP_BUILD)/vt/5_6_vt.odb $(TOP_BUILD)/extract_vt/5_5_extract.spef $(TOP_SDC) $(TOP_SETTINGS) $(TOP_VIEWS) \
+		$(TOP_DIR)/slew_fix.tcl $(TOP_ROUTE_SETTINGS) --value NUM_CORES=$(NUM_CORES)
+
+$(TOP_BUILD)/slew_fix/5_7_slew_fix.odb: $(TOP_BUILD)/slew_fix/inputs.stamp $(TOP_COMMON)/links.stamp
+	ECO_SPEF=$(TOP_BUILD)/extract_vt/5_5_extract.spef FLOW_COMMON=$(TOP_COMMON) \
+	$(call openroad_stage,$(TOP_DIR),$(TOP_BUILD)/slew_fix,5_7_slew_fix,$(TOP_DIR)/slew_fix.tcl,$(TOP_BUILD)/vt/5_6_vt.odb,$(TOP_SDC))
+
+$(eval $(call top_stage,6_final,final,$(TOP_DIR)/finish.tcl $(TOP_ROUTE_SETTINGS),$(TOP_BUILD)/slew_fix/5_7_slew_fix.odb))
 
 top-cts: $(TOP_BUILD)/cts/4_1_cts.odb
 top-route: $(TOP_BUILD)/route/5_2_route.odb
-top-eco: $(TOP_BUILD)/vt/5_6_vt.odb
+top-eco: $(TOP_BUILD)/slew_fix/5_7_slew_fix.odb
 
 # GDS: the final DEF streamed with the kit's cell layouts and the partition
 # As the partition's stream: the platform's layer map, the kit's cells, and
