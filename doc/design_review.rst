@@ -218,10 +218,12 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
        partitions.
      - medium
      - The resizer estimates changed nets from the global route under the
-       extracted wires, with a 20% slew margin; a last stage swaps drivers
-       still over the limit to a faster flavor of the same outline.
+       extracted wires, with a 30% slew margin; a stage swaps drivers
+       still over the limit to a faster flavor of the same outline, and a
+       last stage (``5_7_slew_fix``) splits each net still over the
+       flavor stage's target with a repeater half way along.
      - sign-off ``electrical`` of the top
-     - see the README
+     - closed: run R, top sign-off ``electrical`` 13 of 13 (worst slew 282.6 ps at SS after one repeater; 333.2 ps without it)
    * - DR-21
      - The top's trunk padding buffers stood side by side beside their tap
        drivers, so the pin windows of neighbouring chain nets met and the
@@ -290,7 +292,7 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
        with spares is reported beside it (specification, section 9.7).
      - floorplan check and ``die_area_um2`` at both levels; ``make measure``
        (utilization with and without spares)
-     - partition closed: run of 49131aa, start 53.06% (53.42% with spares), die 52.272 x 180.900 um (``die_area_um2`` 9456), floorplan check 36 of 36; top open: outline 374.544 x 187.380 um unchanged in the run of 40b2146, no sign-off yet
+     - closed: run R of release 1.1 (``runs/release_1_1.rst``); partition start 53.06% (53.42% with spares), die 52.272 x 180.900 um, floorplan check 36 of 36 (run of 49131aa, equal stage by stage to run R); top die 374.544 x 187.380 um in its sign-off, final utilization 29.23% of the core (29.47% with spares)
    * - DR-27
      - The kit has no scan flop with reset, and a map check that wants
        every spare output unconnected fails on a stitched spare flop or is
@@ -302,7 +304,7 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
        and position.
      - ``scripts/check_spare_map.py`` on its bad cases (``make ci``); scan
        flush and capture with the spares (``make scan-sim``)
-     - partition closed: run of 49131aa, map check PASS on the final database, scan flush and capture PASS with 3,781 flops (18 spares); top open
+     - closed at both levels: run R, spare map check PASS on both final databases (``make handoff``), 18 partition and 42 top spare flops on their chains; scan flush and capture PASS at both levels (``make scan-sim``)
    * - DR-28
      - Do-not-touch on every spare refuses hold buffers before a spare
        flop's SI (RSZ-3006), and ``global_connect`` skips do-not-touch
@@ -315,7 +317,7 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
        any supply pin on no net.
      - sign-off ``grid`` and ``lvs`` at both levels; the stages' spare
        comparisons
-     - partition closed: run of 49131aa, ``grid`` and ``lvs`` PASS, every stage's comparison matched its 180 spares; top open (no sign-off of a 1.1 top yet)
+     - closed: run R, ``grid`` and ``lvs`` PASS at both levels; every stage's comparison matched its 180 (partition) and 516 (top) spares
    * - DR-29
      - Balancing the taps in the ECO can't change the trunk: resizing a
        padding buffer leaves wires on stale pins, and hold repair would run
@@ -329,7 +331,7 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
      - tap arrivals at SS and FF (``make top-trunk-trace``), flat skew
        (``make flat``) and the trunk rule (``make measure``) on the final
        database
-     - open: run of 40b2146, partition taps 305.2 to 306.4 ps at SS on the trunk's extraction after the balance (13.0 ps spread before), but 322.2 to 351.3 ps after routing (29.1 ps, part3 last): coupling from later signal wires is not balanced; flat skew not yet measured
+     - open: run R, partition taps 305.2 to 306.4 ps at SS on the trunk's extraction after the balance (13.0 ps spread before), but 320.3 to 344.9 ps on the final database (24.6 ps, part3 last): coupling from later signal wires is not balanced; flat skew at SS 90.2 ps and at FF 68.8 ps, within 100 ps; the aim of 10 ps between taps is not met
    * - DR-30
      - Clusters only in the top region leave the channels' boundary hold
        buffers and repeaters up to 230 um from a spare.
@@ -339,4 +341,4 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
        specification (sections 9.1 and 9.7) as the one exception to plain
        channels.
      - the spare map check's figure per channel (``make handoff``)
-     - open: run of 40b2146, 8 channel clusters 22.61 um apart in each channel at insertion; map check on a top final database not yet run
+     - closed: run R, spare map check on the top's final database: 8 clusters in each of the four channels, largest gap 22.68 um, PASS

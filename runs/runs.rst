@@ -261,6 +261,36 @@ slow corner, hold the worst hold slack at the fast corner.
      - 0
      - 7,422.4 (global route)
 
+   * - repeat of the top stages (Q)
+     - f496b03
+     - sorong_dmap
+     - final database; sign-off preview FAIL on one slew pin (``runs/release_1_1.rst``)
+     - +2.2 (final stage, extracted)
+     - 0
+     - +1.9
+     - not recorded
+     - 0
+     - 7,510.3 (final stage)
+   * - release 1.1 run of record (R)
+     - f496b03, resumed at 2de0361 and ff955ea
+     - dmap_part
+     - sign-off PASS (``runs/release_1_1.rst``)
+     - +45.2
+     - 0
+     - +3.1
+     - not recorded
+     - 0
+     - 3,537.7
+   * - release 1.1 run of record (R)
+     - f496b03, resumed at 2de0361 and ff955ea
+     - sorong_dmap
+     - sign-off OPEN on ``ir`` (``tool:``) (``runs/release_1_1.rst``)
+     - +3.2
+     - 0
+     - +1.9
+     - not recorded
+     - 0
+     - 7,570.2
 Records: "Partition trial placement", "Top level trial placement", "Settings
 table lost under Yosys's reading", "Partition routed and signed off but for
 one item", "Top level: first route and sign-off", "Top level: IR drop, clock
@@ -271,4 +301,4 @@ flow of 7b9b25a", "Top level: ECO by full reroute, three faults found by sign-of
 an empty build", "One sign-off run from an empty build folder: ff1adf2",
 "Flat skew at SS: why tap part3 arrives last", "Release 1.1: trials of each
 change on the run of ff1adf2", "Release 1.1 flow: first runs from an empty
-build".
+build", "Release 1.1: the run of record".

@@ -8,188 +8,140 @@ prior buffer of eight SRAMs, scheduler, egress FIFO, APB registers) and four
 instances of the hardened partition `dmap_part`, each with two lanes and two
 list SRAMs. It is built on ASAP7 for 1.0 GHz at the slow corner.
 
-![Routed top of the one-invocation run of ff1adf2 (1.0 flow): four partitions (west), eight prior-bank SRAMs and the top region (east)](runs/sorong_dmap_layout.png)
+![Routed top of release 1.1 (run R): four partitions (west), eight prior-bank SRAMs and the top region (east)](runs/sorong_dmap_layout.png)
 
 ## Status
 
-Release 1.0 is commit 4fb0f59 (`doc/release_1.0.rst`). Release 1.1 is
-being built and is **not released**: the current commit carries its flow
-(specification, sections 9.5, 9.7 and 9.8), and no single `make -k signoff`
-from an empty `build/` has yet given every one of its figures. The flow
-files of the current commit are those of 49131aa.
+Release 1.1 is the commit that carries this README (`doc/release_1.1.rst`);
+release 1.0 stays commit 4fb0f59 (`doc/release_1.0.rst`). Every figure
+below comes from run R (`runs/release_1_1.rst`): `make -k -j2 signoff` at
+8 threads a stage from an empty `build/` in a fresh clone beside the
+locked limits, started at f496b03 on 2026-12-26 22:47 UTC, resumed in the
+same clone at 2de0361 (a repeater stage after the top's slew stage) from
+03:17 and at ff955ea (the pending list) from 04:07 UTC on 2026-12-27, make
+redoing each stage whose inputs' content had changed. make exits 2: `make
+measure` fails on the IR budget by the command's figure and on one clock
+budget, and `make flat` on the port reference gap (items 2 to 4 of
+"Open"). The flow files of this commit are those of ff955ea; the pending
+list adds the rows `clock-budget` and `port-gap`, which no sign-off check
+reads.
 
-1. `dmap_part`, flow of 49131aa: **SIGNOFF PASS** (28 checks, `lock`
-   among them), with 180 spare cells. One `make -k signoff-part part-views`
-   from an empty `build/` in a fresh clone beside the locked limits, 8
-   threads a stage, 20:04:13 to 21:20:23 UTC on 2026-12-26 (1 h 16 min, exit 0)
-   (`runs/release_1_1_first_runs.rst`).
-2. `sorong_dmap`: no sign-off of the 1.1 flow yet. The first full run of
-   the flow (one `make -k -j2 signoff` at 40b2146 from an empty `build/`)
-   was in the top's ECO stage at this commit (slew and setup repair done;
-   hold repair found 334 endpoints and warned that it could not repair
-   all within its margin, RSZ-0064); its
-   figures through detailed routing are below and in the run record. That commit named each spare tie net like its
-   tie cell, which stopped the partition's sign-off on 8 items (Yosys
-   refuses a net and a cell of one name); 49131aa renamed the nets and the
-   partition run above passed. The top of 40b2146 carries the same names,
-   so its sign-off would stop the same way.
-3. The design as released (1.0, and the one-invocation run of ff1adf2 on
-   the 1.0 flow) is **not signed off**: the top's sign-off is OPEN on the
-   static IR drop item, whose pending row has a `tool:` reason. The table
-   below gives that run's figures.
+1. `dmap_part`: **SIGNOFF PASS** (28 checks); with `--release`, SIGNOFF
+   PASS (29 checks).
+2. `sorong_dmap`: **SIGNOFF OPEN** (28 checks pass; open: `ir`, whose
+   pending row has a `tool:` reason); with `--release`, @TOP_RELEASE@.
+   The block is therefore **not signed off**.
+3. Flat timing of both levels passes setup and hold in both modes at SS
+   and FF, and flat insertion and skew are within 595 ps and 100 ps at
+   both corners. Manufacturability reads 0 / 0 / 0 at both levels. Scan
+   flush and capture pass at both levels. `make handoff` passes in run R's
+   clone (30 min, exit 0).
 
-## Figures of the 1.1 flow so far
+## Targets
 
-| target | limit | measured | run |
+| target | limit | measured | source in run R |
 |---|---|---|---|
-| partition verdict | SIGNOFF PASS | SIGNOFF PASS (28) | partition run of 49131aa |
-| partition setup / hold | at least 0 | +45.2 ps (SS) / +3.1 ps (FF) | partition run of 49131aa |
-| partition power | | 36.366 mW (TT, workload) | partition run of 49131aa |
-| partition starting utilization | 53.0 +/- 0.5% | 53.06%; 53.42% with spares | partition run of 49131aa, `scripts/measure_area.py` |
-| partition outline | 52.272 x 180.900 um (locked 9,457 um2) | 52.272 x 180.900 um | partition run of 49131aa |
-| partition spare cells | 0.5 to 1% of the standard-cell area; every cell within about 25 um of a cluster | 180 cells in 18 clusters, 23.36 um2, 0.66%; farthest design cell 22.41 um | spare map check on the final database, partition run of 49131aa |
-| partition SLVT share | at most 32% | 0.00% of 24,653 cells | partition run of 49131aa |
-| partition manufacturability (padding, trunk wires, trunk vias) | 0 / 0 / 0 | 0 / 0 / 0 | `scripts/check_manufacturing.py`, partition run of 49131aa |
-| partition stages repeat | equal outputs | 12 stages from scan to global route equal in two runs of 40b2146 | `scripts/compare_runs.py` |
-| top stages repeat | equal outputs | tree, placement and repair equal in two trial runs each | `runs/respin_trials.rst` |
-| top spare cells | 0.5 to 1%; top region within about 25 um; channels at most 25 um apart | 516 cells (420 in 42 top-region clusters, 24 in each channel), 59.63 um2, 0.90% at insertion; farthest top-region site 22.84 um; channel pitch 22.61 um | top run of 40b2146, spare stage |
-| top outline, channel widths | 374.544 x 187.380 um; channels at most 12 um | 374.544 x 187.380 um; 10.800 um | top run of 40b2146 |
-| partition taps at SS, after the balance | within about 10 ps | 305.2 to 306.4 ps (1.3 ps) on the trunk's own extraction, before the repasses | top run of 40b2146, `4_4_trunk_balance` |
-| partition taps at SS, after routing | within about 10 ps | 322.2 to 351.3 ps (29.1 ps; part3 last); top region's root 252.8 ps against its 250 ps budget | top run of 40b2146, trunk trace on the route database |
-| top setup / hold after routing (extracted, before the ECO) | | -16.0 ps (SS, 7 endpoints) / -2.8 ps (FF, 4 endpoints) | top run of 40b2146, route stage |
-| top router DRC after detailed routing | 0 | 0 | top run of 40b2146, route stage |
-
-## Release 1.0 flow: the run behind the 1.0 figures
-
-`make -k -j2 signoff` at 8 threads a stage, in one invocation, from an
-empty `build/` in a fresh clone of ff1adf2 beside the locked limits, from
-10:12:38 to 13:43:12 UTC (3 h 31 min). make exits 2: `make measure` fails
-on the IR budget by the command's figure, the `ir-budget` row of
-`signoff/pending`; every other target passes. `make handoff` then ran on
-the run's final databases (23 min, exit 0). These figures describe the 1.0
-flow, not the current one.
-
-| target | limit | measured | run |
-|---|---|---|---|
+| top verdict | SIGNOFF PASS | SIGNOFF OPEN (`ir`, `tool:`) | top sign-off |
+| partition verdict | SIGNOFF PASS | SIGNOFF PASS | partition sign-off |
+| clocks | `clk` 1.0 GHz at SS; `pclk` 100 MHz; scan shift 100 MHz | timed at 1.000 and 10.000 ns; shift mode at 10 ns | both sign-offs |
+| top setup (SS) / hold (FF), both modes | at least 0 | +3.2 ps / +1.9 ps | top sign-off |
+| partition setup (SS) / hold (FF) | at least 0 | +45.2 ps / +3.1 ps | partition sign-off |
+| flat setup (SS) / hold (FF), both modes | at least 0 | +14.3 ps / +3.1 ps | `make flat` |
+| flat insertion / skew of `clk` | 595 ps / 100 ps | SS 527.7 ps / 90.2 ps; FF 355.8 ps / 68.8 ps | `make flat` |
+| clock budgets by branch | 360 / 250 / 310 / 200 ps | taps 320.3 to 344.9; root 247.8; tree 218.1 to 270.6; partition tree 133.6 to **205.0** | `make measure` |
 | throughput, symbols per 1,000 cycles | at least 4,000 | 4,000 | top sign-off, bench `workload` |
 | feedback visit, partition port to port | at most 11 cycles | 10 | partition sign-off |
+| lanes per partition | 1 to 2 | 2 | RTL |
+| cells per partition / top | about 25,000 / 14,000 (estimate) | 24,653 / 43,673 placed (23,471 / 36,267 synthesized) | both sign-offs |
+| block cells and SRAM macros as placed | about 114,000 and 16 | 142,285 cells (1,236 spares among them) and 16 SRAMs (4 x 2 + 8) | `make measure` |
+| partition starting utilization | 53% (53.0 +/- 0.5%) | 53.06%; 53.42% with spares | `make measure` |
+| SLVT share | at most 32% | partition 0.00%, top 2.46%, block 0.75% | `make measure` |
+| static IR drop, partition | 1.0% (its share) | 0.360% (VDD) / 0.430% (VSS) | partition sign-off |
+| static IR drop, top | 1.5% (its share) | 2.535% / 3.633% by the command (`tool:`); 1.116% / 1.166% by `scripts/ir_spread.py` | top sign-off; `make measure` |
+| static IR drop per rail, block | 2.5% | 2.894% / 4.063% with the command's figure; 1.475% / 1.596% with the spread figure | `make measure` |
+| outline, top / partition | about 2:1, locked | 374.544 x 187.380 um (2.0:1) / 52.272 x 180.900 um | both sign-offs |
+| channels between partitions | at most 12 um | 10.800 um (three channels) | `make measure` |
+| routing layers | partition M1 to M5, top M1 to M7 | partition 0 um on M6 to M9; top 0 um on M8 and M9 | both sign-offs (wire length per layer) |
+| padding / trunk wires / trunk vias / reserved M7 shapes | 0 / 0 / 0 / 0 | 0 / 0 / 0 / - at the partition; 0 / 0 / 0 / 0 at the top | `make measure` |
+| spare cells, partition | 0.5 to 1% of the standard-cell area; every cell within about 25 um of a cluster | 180 cells in 18 clusters, 23.36 um2, 0.66%; farthest cell 22.41 um | `make handoff` (spare map check) |
+| spare cells, top | 0.5 to 1%; top region within about 25 um; channel clusters at most 25 um apart | 516 cells, 59.63 um2, 0.79%: 420 in 42 top-region clusters (farthest cell 22.81 um), 24 in each channel (largest gap 22.68 um) | `make measure`; `make handoff` |
+| signal slew at SS / clock slew at TT | 320 ps / 60 ps | worst 282.6 ps (`wire11628/A`) / 55.0 ps | top sign-off |
 | coverage, lines and branches | 90% each | 100% / 100% at both levels | both sign-offs |
 | mutants caught, all / control | 85% / 70% | partition 29 of 30 / 100%; top 29 of 30 / 19 of 20 | both sign-offs |
-| top verdict | SIGNOFF PASS | SIGNOFF OPEN | top sign-off |
-| partition verdict | SIGNOFF PASS | SIGNOFF PASS | partition sign-off |
-| top setup / hold | at least 0 | +8.7 ps (SS) / +6.7 ps (FF) | top sign-off |
-| partition setup / hold | at least 0 | +78.1 ps (SS) / +2.2 ps (FF) | partition sign-off |
-| flat setup / hold, both modes | at least 0 | +20.8 ps (SS) / +2.2 ps (FF) | `make flat` |
-| flat insertion / skew of `clk` | 595 ps / 100 ps | SS 518.1 ps / 72.8 ps; FF 342.4 ps / 54.8 ps | `make flat` |
-| clock budgets by branch | 360 / 250 / 310 / 200 ps | taps 320.5 to 349.6; root 238.8; tree 234.8 to 276.3; partition tree 152.3 to 190.1 | `make measure` |
-| slew at SS / clock slew at TT | 320 ps / 60 ps | 0 pins over (worst 317.2 ps) / 37.6 ps | top sign-off |
-| static IR drop, partition | at most 1.0% | 0.513% | partition sign-off |
-| static IR drop, top | share 1.5% | 2.533% / 3.630% by the command (tool); 1.116% / 1.170% by `ir_spread.py` | top sign-off; `make measure` |
-| IR budget, block | 2.5% | 2.927% / 4.144% by the command's figure (tool); 1.510% / 1.683% with the spread figure | `make measure` |
-| power | | 223.23 mW (TT, workload) | top sign-off |
-| cells, top synthesis / final | | 36,267 / 41,773 | top sign-off |
-| top hold buffers | under about 4,000 | 2,466 (2,132 tree, 231 global route, 103 ECO) | stage logs |
-| trunk wires and vias below the trunk layers | 0 | partition 0 / 0; top 0 / 0 | `make measure` |
-| padding / reserved M7 track shapes | 0 / 0 | 0 / 0 at both levels | `make measure` |
-| router DRC after the ECO | 0 | 0 | ECO stage |
-| scan flush / capture | pass | PASS / PASS (26,205 flops, 4 patterns) | `make scan-sim` |
-
-Every figure in this table comes from the one-invocation run of ff1adf2.
+| power (TT, workload) | | partition 36.37 mW; top 224.10 mW | both sign-offs |
+| top hold buffers | under about 4,000 | 2,283 (1,919 tree, 364 global route, 0 in the ECO) | stage logs |
+| router DRC / sign-off DRC and LVS | 0 / clean | 0 at every routing stage / clean at both levels | stage reports; both sign-offs |
+| scan flush / capture | pass | PASS / PASS at both levels (top 26,319 flops on 20 chains, 4 capture patterns; partition 3,781 flops on 4 chains) | `make scan-sim` |
+| stages repeat | equal outputs | partition: every stage equal in two runs (synthesis in its results; one log line differs in order); top: the 19 stages from synthesis to the flavor stage equal in two runs; the repeater and final stages ran once | `scripts/compare_runs.py` |
 
 ## What is closed and what is open
 
-Closed in the 1.1 flow (runs named in each item):
+Closed in release 1.1 (run R unless named):
 
-1. Spare cells in the partition master (specification, section 9.7): 18
-   clusters of an inverter, a buffer, NAND2, NOR2, AOI22, OAI22, XOR2, AO22
-   (the 2:1 multiplexer, with the cluster's inverter) and SDFHx1 with a
-   TIELO cell, FIXED before placement; every stage compares them with the
-   insertion's reference; sign-off PASS with them, `equiv`, `gatesim`,
-   `electrical`, `grid` and `lvs` among the checks (partition run of
-   49131aa). The spare map check passes on the final database.
-2. Spare cells at the top, over the top region and along each channel, in
-   place through placement, repair and the tree stage with their reference
-   (run of 40b2146); not yet signed off.
-3. The installed OpenROAD's `optimize_mirroring` is not repeatable and the
-   installed build lacks the upstream fix; `flow/common/mirror.tcl` takes
-   its place at both levels. Two runs of 40b2146 gave equal partition
-   outputs from scan to global route; two trial runs each of the top's
-   tree, placement and repair stages gave equal outputs
-   (`runs/respin_trials.rst`).
-4. The taps' balance is built (DR-29): a stage of its own on the
-   pre-routed, extracted trunk before signal routing, each tap by its own
-   deficit, with the top region's tap on its own branch; spread 13.0 ps to
-   1.3 ps at SS on the trunk's extraction (run of 40b2146). It does not
-   hold after routing (weakness 1).
-5. Partition views on the clock and input slews, with a 320 ps input slew
-   limit: the output error against the partition's own timing fell from
-   15 to 17 ps to 0.4 to 2.2 ps at SS (trial on the layout of ff1adf2,
-   `doc/integration.rst`).
-6. The port reference gap is held to the SDC's allowance by
-   `scripts/check_port_gap.py` in `make flat`, seen to fail on its bad case.
-7. The grid script's M8 and M9 comment names the unit `set_layer_rc` takes
-   (kOhm/um); the values match the kit's extraction rules.
-8. The ECO's incremental global route reports the size of the congestion it
-   ends with (tracks, cells, area, extent by layer) in its stage report.
-9. A trunk net in a router DRC marker no longer stops the flow: the trunk
-   stages mark it in the database and the repass stages route it again.
+1. Spare cells at both levels and in the channels (specification,
+   section 9.7), FIXED before placement, compared with their reference
+   after every stage, with a spare map per level whose check passes on
+   both final databases; sign-off passes with them at the partition and
+   sees them at the top (`equiv`, `gatesim`, `electrical`, `grid`, `lvs`
+   pass at both levels).
+2. A repeatable flow (specification, section 9.8): `flow/common/mirror.tcl`
+   replaces the installed `optimize_mirroring`, which lacks the upstream
+   fix. Every partition stage and every top stage from synthesis to the
+   flavor stage gave equal outputs in two runs (the repeater and final
+   stages, added after those runs, ran once).
+3. The taps' balance stage (DR-29) and the top region's own tap branch;
+   the spread fell from 13.0 to 1.3 ps at SS on the trunk's extraction
+   (weakness 1: it does not hold after routing).
+4. Partition views on the clock and input slews with a 320 ps input
+   limit, one corner a session.
+5. The top's worst signal slew at SS: 282.6 ps against 320 ps, after the
+   repeater stage `5_7_slew_fix` split the one net that the flavor stage
+   left over its target (333.4 ps at `wire11504/A` before).
+6. Manufacturability 0 / 0 / 0 at both levels and 0 shapes on reserved M7
+   tracks.
+7. The grid script's M8 and M9 comment names the unit that `set_layer_rc`
+   takes; the ECO reports the size of its global route's congestion.
 
-Open:
+Open (each in `signoff/pending`):
 
-1. Release 1.1 itself: one `make -k signoff` from an empty `build/` at the
-   release commit giving every figure, `make handoff` in that run's clone,
-   `signoff run --release` at both levels and `doc/release_1.1.rst`.
-2. The top level on the 1.1 flow: the ECO, sign-off, `make flat`,
-   `make measure` and `make scan-sim` at a commit with the tie net names
-   of 49131aa; flat insertion and skew at SS and FF after the balance;
-   the top's spare map check on a final database.
-3. Two runs of every top stage from equal inputs, compared with
-   `scripts/compare_runs.py` (trials cover the tree, placement and repair
-   stages only).
-4. The top's `ir` item (`tool:`), and with it the IR budget by the
-   command's figure: not tried again on a 1.1 layout.
-5. The README's full targets table for 1.1 (SLVT share per level, the
-   block's cells and SRAM macros as placed) waits for the top's final
-   database; `make measure` now reports them.
+1. The top's `ir` item (`tool:`): 2.5347% (VDD) and 3.633% (VSS) by the
+   command, which ties each partition's current to the centres of its pin
+   shapes; 1.116% and 1.166% by `scripts/ir_spread.py`, which stands in.
+2. `ir-budget` (`tool:`): 2.894% and 4.063% per rail with the command's
+   figure; 1.475% and 1.596% with the spread figure.
+3. `clock-budget`: the partition tree in the slow view reaches 205.0 ps
+   against its 200 ps branch budget; the partition's register arrivals
+   spread 62.6 ps at SS (28.8 ps in release 1.0). Not traced.
+4. `port-gap`: the top's own clock pins arrive 10.134 ps before the mean
+   of every clock pin at SS, against the SDC's 1.0 ps setup allowance;
+   flat timing passes (+14.3 ps).
 
 Weaknesses found and not fixed:
 
-1. The taps' balance does not survive signal routing: in the run of
-   40b2146 the partition taps spread 1.3 ps at SS on the trunk alone and
-   29.1 ps after routing (part3 351.3 ps, +45.8 ps; the others +17.0 to
-   +22.9 ps), and the top region's root reads 252.8 ps against its 250 ps
-   budget. The balance cannot see coupling from signal wires routed later
-   beside the trunk (in the run of ff1adf2 the trunk's capacitance grew
-   from 12.6 to 22.4 fF on the east net and 28.5 to 47.5 fF on the middle
-   one after routing); the repasses also route trunk nets again after the
-   balance measured them. Keeping signal wires off the tracks beside the
-   trunk was not built.
-2. The top's margins (west and south of the partitions) hold the clock
-   trunk, its padding, the `pclk` feed and port buffers and carry no
-   spares: a margin cell can lie 77.5 um from a cluster.
-3. Repair may resize a spare flop (seen once, SDFHx1 to SDFHx2, in a trial
-   with the spares stitched before placement); the stages' comparison
-   stops the flow if it happens.
+1. The taps' balance does not survive signal routing: the partition taps
+   read 320.3 to 344.9 ps at SS on the final database (24.6 ps, part3
+   last), against 1.3 ps on the trunk alone; the top region's root reads
+   247.8 ps against 250 ps. Signal wires routed beside the trunk later add
+   coupling that the balance cannot see; a spacing rule or blockages
+   beside the trunk were not built. Flat skew at SS is 90.2 ps (release
+   1.0: 72.8 ps in the run of ff1adf2).
+2. Timing margins at the top are thin: +3.2 ps setup at SS and +1.9 ps
+   hold at FF in its sign-off.
+3. The top's margins carry no spares: a margin cell lies up to 77.46 um
+   from a cluster (`clkfeed_pclk_0`).
 4. With the spares in, timing-driven global placement and `repair_design`
-   in one partition session crashed with signal 11; global placement is
-   a stage of its own for that reason.
-5. The top's output ports carry no slew limit: at SS `scan_out[13]` reads
-   640 ps and `apb_prdata[0]` 602 ps in the layout of ff1adf2.
-6. The views' clock tree path arcs are still measured at an ideal edge
-   (about 1.5 ps short at SS); the outputs' residual error is up to
-   +2.7 ps at SS and +5.6 ps at FF at the top.
-7. The port reference gap of the layout of ff1adf2 exceeds the SDC's setup
-   allowance (10.763 ps against 1 ps at SS); `make flat` fails on it until
-   a layout reads within the allowance or the allowance is revised.
-8. The top's worst signal slew was 317.2 ps against 320 ps in the run of
-   ff1adf2; the Vt stage's 10% margin and the ECO's 30% margin are in the
-   flow but not yet measured on a routed 1.1 layout.
-9. The top SDC derates only `fakeram_256x64` by 10%; flat timing adds it on
+   in one partition session crashed with signal 11; global placement is a
+   stage of its own.
+5. The top's output ports carry no slew limit: at SS `apb_prdata[8]` reads
+   753.8 ps (flow's extraction of the trial of the repeater stage).
+6. The partition's setup at SS fell from +78.1 to +45.2 ps with the spares;
+   the paths were not traced.
+7. The repeater stage's detailed route passes over the whole die (three
+   iterations, 25 min in run R) for one net.
+8. The top SDC derates only `fakeram_256x64` by 10%; flat timing adds it on
    the partitions' `fakeram_256x128` itself.
-10. The top's DRC deck runs on a sample of the die's windows, as sign-off
+9. The top's DRC deck runs on a sample of the die's windows, as sign-off
    samples them.
-11. A repass that leaves router DRC markers writes the earlier wires back;
-   the net then stays marked and sign-off's `drc` judges it.
 
 Mutants that survive, with the reason no port test catches them:
 
@@ -218,7 +170,7 @@ what is missing.
 | `make part-place` | partition: synthesis, scan, floorplan, grid, spare cells, global placement, placement, repair |
 | `make part-final part-views` | partition: clock tree, trunk, routing, GDS, netlist, SPEF, LEF and Liberty views |
 | `make top-place` | top level through spare cells and placement, using the partition's views |
-| `make top-final` | top level: trunk and tree, trunk pre-route, the trunk's extraction and the taps' balance, trunk repasses, routing, extraction and ECO, slew stage by threshold flavor, fill, netlist, SPEF, GDS |
+| `make top-final` | top level: trunk and tree, trunk pre-route, the trunk's extraction and the taps' balance, trunk repasses, routing, extraction and ECO, slew stage by threshold flavor, repeaters on nets still over its slew target, fill, netlist, SPEF, GDS |
 | `make measure` | manufacturability, utilization, SLVT share, clock budgets, the top's IR drop with spread partition current, and the IR budget (`build/measure/`) |
 | `make flat` | flat timing and flat clock insertion and skew from both sign-off runs (`build/flat/`) |
 | `make scan-sim` | scan flush and capture on both final netlists (`build/scan_sim/`) |
@@ -239,6 +191,8 @@ folder. A stage is redone when the content of its inputs changes.
 - `doc/interface.rst`: ports, registers and transfer rules.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/integration.rst`: the block for the chip team, with its views.
+- `doc/release_1.1.rst`: release 1.1, what changed since 1.0, its verdicts, figures before and after, and open items.
 - `doc/release_1.0.rst`: release 1.0, its contents, verdicts and open items.
+- `runs/release_1_1.rst`: the run of record of release 1.1 and the repeat run of its top.
 - `runs/release_1_1_first_runs.rst` and `runs/respin_trials.rst`: the 1.1 flow's first runs and the trials of each of its changes.
 - `runs/`: the table of runs and a record of each run that decided something.
