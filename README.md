@@ -178,9 +178,10 @@ what is missing.
 | `python3 tests/gen_vectors.py` | regenerates the test vectors |
 
 `.ci/run` (which runs `make ci`) passed from a clean clone with an empty HOME
-in 1,402 s at c1692f1 and again at 8483291 (both at the lowest priority
-beside full runs); the commits after 8483291 change documents only. CI
-runs the partition through placement and none of the top's stages.
+in 1,329 s at 23dc9d4 (2026-12-27, at low priority beside the release
+sign-off runs); the commits after 23dc9d4 change documents and records
+only. CI runs the partition through placement and none of the top's
+stages.
 
 Build results go to `build/`, which you should make a link to a local cache
 folder. A stage is redone when the content of its inputs changes.
