@@ -68,7 +68,7 @@ Verdicts
    28 checks. With ``--release`` (at f496b03, on the same layout): SIGNOFF
    PASS, 29 checks.
 2. ``signoff run signoff/sorong_dmap.toml`` (``make signoff``): SIGNOFF
-   OPEN, 28 checks pass; open: ``ir``. With ``--release``: @TOP_RELEASE@
+   OPEN, 28 checks pass; open: ``ir``. With ``--release``: SIGNOFF FAIL, 29 checks pass; failed: ``ir``, since an open item fails a release.
 3. The project's own checks: flat timing PASS (setup and hold, both modes,
    SS and FF) and flat clock PASS; port reference gap FAIL; manufacturability
    PASS at both levels (0 / 0 / 0, 0 reserved-track shapes); utilization
@@ -134,7 +134,7 @@ flow); release 1.1 figures are from run R.
      - 0 / 0 / 0
    * - top stages equal in two runs
      - no (mirroring differed by one cell)
-     - yes, synthesis to the flavor stage (the repeater and final stages ran once)
+     - yes, all 21 stages from synthesis to the final stage
 
 The top's setup and hold margins are smaller than in 1.0. Partition setup
 fell with the spares; the paths were not traced.

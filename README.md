@@ -29,7 +29,7 @@ reads.
 1. `dmap_part`: **SIGNOFF PASS** (28 checks); with `--release`, SIGNOFF
    PASS (29 checks).
 2. `sorong_dmap`: **SIGNOFF OPEN** (28 checks pass; open: `ir`, whose
-   pending row has a `tool:` reason); with `--release`, @TOP_RELEASE@.
+   pending row has a `tool:` reason); with `--release`, SIGNOFF FAIL (29 checks pass; failed: `ir`, since an open item fails a release).
    The block is therefore **not signed off**.
 3. Flat timing of both levels passes setup and hold in both modes at SS
    and FF, and flat insertion and skew are within 595 ps and 100 ps at
@@ -72,7 +72,7 @@ reads.
 | top hold buffers | under about 4,000 | 2,283 (1,919 tree, 364 global route, 0 in the ECO) | stage logs |
 | router DRC / sign-off DRC and LVS | 0 / clean | 0 at every routing stage / clean at both levels | stage reports; both sign-offs |
 | scan flush / capture | pass | PASS / PASS at both levels (top 26,319 flops on 20 chains, 4 capture patterns; partition 3,781 flops on 4 chains) | `make scan-sim` |
-| stages repeat | equal outputs | partition: every stage equal in two runs (synthesis in its results; one log line differs in order); top: the 19 stages from synthesis to the flavor stage equal in two runs; the repeater and final stages ran once | `scripts/compare_runs.py` |
+| stages repeat | equal outputs | partition: every stage equal in two runs (synthesis in its results; one log line differs in order); top: all 21 stages, synthesis to final, equal in two runs | `scripts/compare_runs.py` |
 
 ## What is closed and what is open
 
@@ -87,8 +87,7 @@ Closed in release 1.1 (run R unless named):
 2. A repeatable flow (specification, section 9.8): `flow/common/mirror.tcl`
    replaces the installed `optimize_mirroring`, which lacks the upstream
    fix. Every partition stage and every top stage from synthesis to the
-   flavor stage gave equal outputs in two runs (the repeater and final
-   stages, added after those runs, ran once).
+   final stage gave equal outputs in two runs (21 top stages).
 3. The taps' balance stage (DR-29) and the top region's own tap branch;
    the spread fell from 13.0 to 1.3 ps at SS on the trunk's extraction
    (weakness 1: it does not hold after routing).
