@@ -43,9 +43,10 @@ dates, run times and the clones' paths left out:
    stage are equal (synthesis, scan, floorplan, grid, spares, placement,
    repair, tree, trunk, trunk extraction, balance, both repasses, global
    route, detailed route, extraction, ECO, extraction before the flavor
-   stage, flavor stage). The final stage differs by the repeater of run R
-   (run Q is at f496b03, before the repeater stage), so the repeater and
-   final stages ran once.
+   stage, flavor stage). Run Q was then resumed at b55757f (``make -k
+   top-final``, 05:14:10 to 05:43:18, exit 0), which redid the repeater
+   and final stages: with them, all 21 top stages from synthesis to the
+   final stage are equal (``compare_runs: 0 of 21 stages differ``).
 
 Preview of the top at f496b03
 -----------------------------
@@ -100,7 +101,7 @@ Sign-off at ff955ea::
             fail drop/VSS: 3.633 % (at most 1.5), 25.4 mV at u_part1 (93.401, 98.469)
 
 The partition's ``--release`` run (at f496b03, same layout) gave SIGNOFF
-PASS with 29 checks; the top's: @TOP_RELEASE@
+PASS with 29 checks; the top's: SIGNOFF FAIL, 29 checks pass; failed: ``ir``, since an open item fails a release.
 
 .. list-table::
    :header-rows: 1
@@ -168,5 +169,5 @@ detailed route 2,702, ECO 3,585, flavor stage 150, repeater stage about
 1,500. The stop at 03:17 cost the flavor stage once (about 2 min); the
 stop at 04:07 cost a partial top sign-off (about 17 min).
 
-What was not run: a second run of the flavor, repeater and final stages
-at 2de0361.
+The top's ``--release`` run (in run R's clone, 03:55 to 05:46, beside
+the other runs) passed every check but ``ir``.
