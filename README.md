@@ -24,7 +24,8 @@ measure` fails on the IR budget by the command's figure and on one clock
 budget, and `make flat` on the port reference gap (items 2 to 4 of
 "Open"). The flow files of this commit are those of ff955ea; the pending
 list adds the rows `clock-budget` and `port-gap`, which no sign-off check
-reads.
+reads. No single uninterrupted `make -k signoff` at one
+commit has yet given these figures: run R was resumed twice, as above.
 
 1. `dmap_part`: **SIGNOFF PASS** (28 checks); with `--release`, SIGNOFF
    PASS (29 checks).
