@@ -1,15 +1,16 @@
 Sorong-DMAP release 1.1
 =======================
 
-Release 1.1 is the commit that carries this document. Run R, the run of
-record (``runs/release_1_1.rst``), gave every figure below: ``make -k -j2
-signoff`` at 8 threads a stage, from an empty build folder in a fresh
-clone beside the locked limits, started at f496b03 and carried in the same
-clone through 2de0361 (a repeater stage after the top's slew stage) and
-ff955ea (the pending list), each stage redone when the content of its
-inputs changed. The flow files of the release are those of ff955ea; later
-commits change documents, records and the pending list only. Release 1.0
-stays commit 4fb0f59 (``doc/release_1.0.rst``).
+Release 1.1 is commit 2e96a42; the commits after it add this document's
+figures and the run records only. Run S (``runs/release_1_1.rst``) gave
+every figure below: one uninterrupted ``make -k -j2 signoff`` at 8 threads
+a stage, from an empty build folder in a fresh clone of 2e96a42 beside the
+locked limits, on 2026-12-27 from 06:28 UTC. Every stage of both levels
+gave outputs equal to run R's, the earlier run of the same flow files that
+was resumed twice (``scripts/compare_runs.py``: 0 of 19 partition stages
+and 0 of 21 top stages differ), so run R's records stand for run S where
+this document names them. Release 1.0 stays commit 4fb0f59
+(``doc/release_1.0.rst``).
 
 The block is **not signed off**: the top level's sign-off is OPEN on the
 static IR drop item, whose pending row has a ``tool:`` reason, and three of
@@ -64,32 +65,34 @@ What changed since 1.0
 Verdicts
 --------
 
-1. ``signoff run signoff/dmap_part.toml`` (``make signoff``): SIGNOFF PASS,
-   28 checks. With ``--release`` (at f496b03, on the same layout): SIGNOFF
+1. ``signoff run signoff/dmap_part.toml`` (``make signoff`` in run S):
+   SIGNOFF PASS, 28 checks. With ``--release`` in run S's clone: SIGNOFF
    PASS, 29 checks.
-2. ``signoff run signoff/sorong_dmap.toml`` (``make signoff``): SIGNOFF
-   OPEN, 28 checks pass; open: ``ir``. With ``--release``: SIGNOFF FAIL, 29 checks pass; failed: ``ir``, since an open item fails a release.
-3. The project's own checks: flat timing PASS (setup and hold, both modes,
-   SS and FF) and flat clock PASS; port reference gap FAIL; manufacturability
-   PASS at both levels (0 / 0 / 0, 0 reserved-track shapes); utilization
-   and SLVT share PASS; clock budgets FAIL (one branch); IR budget FAIL with
-   the command's figure, PASS with the spread figure; scan flush and
-   capture PASS at both levels; hand-off checks PASS (abstract pins 0
-   misses; 480 model figures within 5.0 ps of flat timing; both spare map
-   checks).
+2. ``signoff run signoff/sorong_dmap.toml`` (``make signoff`` in run S):
+   SIGNOFF OPEN, 28 checks pass; open: ``ir`` (2.5347% VDD and 3.633% VSS
+   at ``u_part1``, the ``tool:`` row's fault, unchanged with signoff 1.6d).
+   With ``--release`` in run S's clone (from 11:48 UTC): not ended when this was written. On run R's layout, equal to run S's stage by stage, it gave SIGNOFF FAIL, 29 checks pass; failed: ``ir``, since an open item fails a release.
+3. The project's own checks in run S: flat timing PASS (setup and hold,
+   both modes, SS and FF) and flat clock PASS; port reference gap FAIL;
+   manufacturability PASS at both levels (0 / 0 / 0, 0 reserved-track
+   shapes); utilization and SLVT share PASS; clock budgets FAIL (one
+   branch, ``runs/partition_clock_tree.rst``); IR budget FAIL with the
+   command's figure, PASS with the spread figure; scan flush and capture
+   PASS at both levels; hand-off checks PASS (abstract pins 0 misses; 480
+   model figures within 5.0 ps of flat timing; both spare map checks).
 
 Figures before and after
 ------------------------
 
 Release 1.0 figures are from the one-invocation run of ff1adf2 (the 1.0
-flow); release 1.1 figures are from run R.
+flow); release 1.1 figures are from run S (equal to run R's).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - 1.0 (run of ff1adf2)
-     - 1.1 (run R)
+     - 1.1 (run S)
    * - top sign-off
      - OPEN (``ir``)
      - OPEN (``ir``)
@@ -142,8 +145,8 @@ fell with the spares; the paths were not traced.
 Views
 -----
 
-``make handoff`` ran in run R's clone on its final databases
-(2026-12-27 03:56 to 04:26 UTC, exit 0). It writes the GDS of the block with the partition merged,
+``make handoff`` ran in run S's clone on its final databases
+(2026-12-27 11:48 to 12:09 UTC, exit 0). It writes the GDS of the block with the partition merged,
 the LEF abstract, Liberty models for ``func`` and ``shift`` at SS and FF,
 Verilog netlists and SPEF of both levels, the SDC, the partition's own
 views, the manufacturability scripts with their reports, and the spare
@@ -162,8 +165,14 @@ Open items
 2. ``ir-budget`` (``tool:``): 2.894% and 4.063% per rail against 2.5% with
    the command's figure; 1.475% and 1.596% with the spread figure.
 3. ``clock-budget``: the partition tree in the slow view reaches 205.0 ps
-   against its 200 ps branch budget. The partition's register arrivals
-   spread 62.6 ps at SS, against 28.8 ps in 1.0. Not traced.
+   against its 200 ps branch budget. Cause (``runs/partition_clock_tree.rst``):
+   the tree builder fills every leaf with exactly 20 registers, and the
+   3,781 registers leave one over (``u_cand/row[85]``), which hangs on a
+   branch net without a leaf buffer and arrives 18.1 ps before every other
+   register; one leaf (``clknet_leaf_14_clk``) spans 67.6 um and sets the
+   late end. A cluster size of 22 gave 151.4 to 190.2 ps in a routed trial
+   of the partition; it is not in this release, whose flow files are those
+   of the run of record.
 4. ``port-gap``: the top's own clock pins arrive 10.134 ps before the mean
    of every clock pin at SS, so its input setup checks at the partition
    views read 10.134 ps optimistic against the SDC's 1.0 ps allowance.

@@ -69,7 +69,11 @@ Cause
    ps. Five other leaves span 30.9 to 50.8 um against the 30 um diameter
    that the stage asks for: the clustering fills every cluster to its size and lets the
    diameter go where the registers stand in thin columns.
-3. The scan chain joins the two ends: ``row[85]/QN`` drives
+3. The same register ends the block's flat tree: flat timing of run R
+   reads its maximum insertion at SS, 527.7 ps, at
+   ``u_part3/g_lane[1].u_lane/u_cand/row[84]$_SDFF_PP1_/CLK``
+   (``build/flat/clock_tree.rpt``), against a mean of 477.4 ps.
+4. The scan chain joins the two ends: ``row[85]/QN`` drives
    ``row[84]/SI``, a 68.2 ps clock skew against a hold check. The tree
    stage's hold repair (911 buffers, worst +10.0 ps at its end) named
    ``row[84]/SI`` at -21.8 ps as its worst endpoint from its 10th to its

@@ -6,13 +6,26 @@ Question
 
 Does one ``make -k -j2 signoff`` from an empty ``build/`` carry both levels
 of the 1.1 flow to sign-off, and do two runs of every stage give equal
-outputs?
+outputs? Run R answered both but was resumed twice; run S, one
+uninterrupted invocation at the release commit, confirms it.
 
 Runs
 ----
 
 All at 8 threads a stage, on 2026-12-26 and 2026-12-27 (UTC).
 
+0. Run S (the run of record of the release): ``make -k -j2 signoff`` at
+   2e96a42 from an empty ``build/`` in a fresh clone beside the locked
+   limits, from 06:28:13 to 12:47:07 on 2026-12-27, one invocation, exit
+   2. Its flow files are those of run R after its last resume
+   (ff955ea). Beside it, at lower priority: the partition's ``--release``
+   sign-off (07:54 to 08:12), trials of the partition's tree stage and one
+   routed partition trial (``runs/partition_clock_tree.rst``), and a
+   trial of the top's stages with that partition, stopped at 08:29 in
+   its placement since it slowed run S (run S's top placement took
+   1,591 s against run R's 1,309 s). After run S's top final stage, in
+   its clone and beside its top sign-off: ``make handoff`` (11:48:55 to
+   12:09:56, exit 0) and the top's ``--release`` sign-off (from 11:48:55, beside the make's own top sign-off).
 1. Run R (the run of record): ``make -k -j2 signoff`` at f496b03 (flow
    files of 49131aa) from an empty ``build/`` in a fresh clone beside the
    locked limits, from 22:47:08. It was stopped at 03:17 in the threshold
@@ -32,6 +45,12 @@ All at 8 threads a stage, on 2026-12-26 and 2026-12-27 (UTC).
 
 Repeatability
 -------------
+
+Run R against run S (``scripts/compare_runs.py``, same exclusions as
+below): all 19 partition stages equal (synthesis, its log included, to the
+three timing views) and all 21 top stages equal (``compare_runs: 0 of 21
+stages differ``). The layout pictures of both levels are equal byte for
+byte. The rest of this section compares run R with run Q.
 
 ``scripts/compare_runs.py`` compared the folders stage by stage, with
 dates, run times and the clones' paths left out:
@@ -89,6 +108,32 @@ the partition's report, read 2.5347% and 3.633% and failed on ``ir``, the
 fault of the ``tool:`` row as before. ff955ea put both rows back, and run
 R was stopped in that sign-off at 04:07 and resumed at ff955ea from
 04:07:18; the changed pending list made it run both sign-offs again.
+
+Results of run S
+----------------
+
+Sign-off in ``make signoff`` at 2e96a42::
+
+    SIGNOFF PASS dmap_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN sorong_dmap (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+            fail drop/VDD: 2.5347 % (at most 1.5), 17.7 mV at u_part1 (93.504, 95.346)
+            fail drop/VSS: 3.633 % (at most 1.5), 25.4 mV at u_part1 (93.401, 98.469)
+
+``--release`` in run S's clone: partition SIGNOFF PASS, 29 checks
+(07:54:02 to 08:11:50); top: not ended when this was written (25 checks done at 12:54, ``ir`` among them FAIL since an open item fails a release, the rest PASS).
+
+The reports of ``make measure`` and ``make flat`` equal run R's line for
+line but for the databases' checksums, the clones' paths and one run time
+(``ir_spread``: 141 s against 131 s); ``runs/signoff.csv``, written by
+``signoff --record``, is unchanged. ``make handoff``: exit 0, abstract
+pins 0 misses, 480 model figures with 0 outside 5.0 ps, both spare map
+checks PASS. Every figure of run R below therefore stands for run S.
+
+Stage times of run S that exceed run R's by over 10%, s (run R's in
+brackets): partition detailed route 2,002 (1,594), top placement 1,591
+(1,309), top detailed route 3,281 (2,702), repeater stage 1,790 (about
+1,500). The trials and the partition's ``--release`` sign-off ran beside
+the first three.
 
 Results of run R
 ----------------

@@ -291,6 +291,36 @@ slow corner, hold the worst hold slack at the fast corner.
      - not recorded
      - 0
      - 7,570.2
+   * - release 1.1 run of record, uninterrupted (S)
+     - 2e96a42
+     - dmap_part
+     - sign-off PASS; every stage equal to run R (``runs/release_1_1.rst``)
+     - +45.2
+     - 0
+     - +3.1
+     - not recorded
+     - 0
+     - 3,537.7
+   * - release 1.1 run of record, uninterrupted (S)
+     - 2e96a42
+     - sorong_dmap
+     - sign-off OPEN on ``ir`` (``tool:``); every stage equal to run R (``runs/release_1_1.rst``)
+     - +3.2
+     - 0
+     - +1.9
+     - not recorded
+     - 0
+     - 7,570.2
+   * - partition tree trial, cluster size 22
+     - 2e96a42 with ``clock_cluster_size`` 22
+     - dmap_part
+     - final and slow view; not signed off (``runs/partition_clock_tree.rst``)
+     - +40.8 (flow's final report)
+     - 0
+     - +4.2 (flow's final report)
+     - 0
+     - 0
+     - 3,506.0 (flow's final report)
 Records: "Partition trial placement", "Top level trial placement", "Settings
 table lost under Yosys's reading", "Partition routed and signed off but for
 one item", "Top level: first route and sign-off", "Top level: IR drop, clock
@@ -301,4 +331,5 @@ flow of 7b9b25a", "Top level: ECO by full reroute, three faults found by sign-of
 an empty build", "One sign-off run from an empty build folder: ff1adf2",
 "Flat skew at SS: why tap part3 arrives last", "Release 1.1: trials of each
 change on the run of ff1adf2", "Release 1.1 flow: first runs from an empty
-build", "Release 1.1: the run of record".
+build", "Release 1.1: the run of record", "Partition clock tree: why the
+slow view reaches 205 ps".

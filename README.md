@@ -8,39 +8,37 @@ prior buffer of eight SRAMs, scheduler, egress FIFO, APB registers) and four
 instances of the hardened partition `dmap_part`, each with two lanes and two
 list SRAMs. It is built on ASAP7 for 1.0 GHz at the slow corner.
 
-![Routed top of release 1.1 (run R): four partitions (west), eight prior-bank SRAMs and the top region (east)](runs/sorong_dmap_layout.png)
+![Routed top of release 1.1 (run S; the picture of run R is the same file byte for byte): four partitions (west), eight prior-bank SRAMs and the top region (east)](runs/sorong_dmap_layout.png)
 
 ## Status
 
-Release 1.1 is the commit that carries this README (`doc/release_1.1.rst`);
-release 1.0 stays commit 4fb0f59 (`doc/release_1.0.rst`). Every figure
-below comes from run R (`runs/release_1_1.rst`): `make -k -j2 signoff` at
-8 threads a stage from an empty `build/` in a fresh clone beside the
-locked limits, started at f496b03 on 2026-12-26 22:47 UTC, resumed in the
-same clone at 2de0361 (a repeater stage after the top's slew stage) from
-03:17 and at ff955ea (the pending list) from 04:07 UTC on 2026-12-27, make
-redoing each stage whose inputs' content had changed. make exits 2: `make
-measure` fails on the IR budget by the command's figure and on one clock
-budget, and `make flat` on the port reference gap (items 2 to 4 of
-"Open"). The flow files of this commit are those of ff955ea; the pending
-list adds the rows `clock-budget` and `port-gap`, which no sign-off check
-reads. No single uninterrupted `make -k signoff` at one
-commit has yet given these figures: run R was resumed twice, as above.
+Release 1.1 is commit 2e96a42 (`doc/release_1.1.rst`); the commits after
+it add its records and documents only. Release 1.0 stays commit 4fb0f59
+(`doc/release_1.0.rst`). Every figure below comes from run S
+(`runs/release_1_1.rst`): one uninterrupted `make -k -j2 signoff` at 8
+threads a stage from an empty `build/` in a fresh clone of 2e96a42 beside
+the locked limits, from 2026-12-27 06:28 to 12:47 UTC (6 h 19 min), exit 2.
+`make measure` fails on the IR budget by the command's figure and on one
+clock budget, and `make flat` on the port reference gap (items 2 to 4 of
+"Open"). Every stage of both levels gave outputs equal to those of run R,
+the earlier run of the same flow files that was resumed twice
+(`scripts/compare_runs.py`: 0 of 19 partition stages and 0 of 21 top
+stages differ).
 
-1. `dmap_part`: **SIGNOFF PASS** (28 checks); with `--release`, SIGNOFF
-   PASS (29 checks).
+1. `dmap_part`: **SIGNOFF PASS** (28 checks); with `--release` in run S's
+   clone, SIGNOFF PASS (29 checks).
 2. `sorong_dmap`: **SIGNOFF OPEN** (28 checks pass; open: `ir`, whose
-   pending row has a `tool:` reason); with `--release`, SIGNOFF FAIL (29 checks pass; failed: `ir`, since an open item fails a release).
+   pending row has a `tool:` reason); with `--release` on run R's equal layout, SIGNOFF FAIL (29 checks pass; failed: `ir`, since an open item fails a release); run S's own `--release` top run had not ended when this was written.
    The block is therefore **not signed off**.
 3. Flat timing of both levels passes setup and hold in both modes at SS
    and FF, and flat insertion and skew are within 595 ps and 100 ps at
    both corners. Manufacturability reads 0 / 0 / 0 at both levels. Scan
-   flush and capture pass at both levels. `make handoff` passes in run R's
-   clone (30 min, exit 0).
+   flush and capture pass at both levels. `make handoff` passes in run S's
+   clone (21 min, exit 0).
 
 ## Targets
 
-| target | limit | measured | source in run R |
+| target | limit | measured | source in run S |
 |---|---|---|---|
 | top verdict | SIGNOFF PASS | SIGNOFF OPEN (`ir`, `tool:`) | top sign-off |
 | partition verdict | SIGNOFF PASS | SIGNOFF PASS | partition sign-off |
@@ -77,7 +75,7 @@ commit has yet given these figures: run R was resumed twice, as above.
 
 ## What is closed and what is open
 
-Closed in release 1.1 (run R unless named):
+Closed in release 1.1 (run S unless named):
 
 1. Spare cells at both levels and in the channels (specification,
    section 9.7), FIXED before placement, compared with their reference
@@ -110,8 +108,12 @@ Open (each in `signoff/pending`):
 2. `ir-budget` (`tool:`): 2.894% and 4.063% per rail with the command's
    figure; 1.475% and 1.596% with the spread figure.
 3. `clock-budget`: the partition tree in the slow view reaches 205.0 ps
-   against its 200 ps branch budget; the partition's register arrivals
-   spread 62.6 ps at SS (28.8 ps in release 1.0). Not traced.
+   against its 200 ps branch budget. The tree builder fills every leaf
+   with exactly 20 registers; the 3,781 registers leave one over, which
+   hangs on a branch net with no leaf buffer (184.5 ps, 18.1 ps before the
+   next register at SS), and one leaf spans 67.6 um (late end 252.7 ps).
+   A cluster size of 22 gave 151.4 to 190.2 ps in a routed trial of the
+   partition; not in this release (`runs/partition_clock_tree.rst`).
 4. `port-gap`: the top's own clock pins arrive 10.134 ps before the mean
    of every clock pin at SS, against the SDC's 1.0 ps setup allowance;
    flat timing passes (+14.3 ps).
@@ -138,6 +140,10 @@ Weaknesses found and not fixed:
    the paths were not traced.
 7. The repeater stage's detailed route passes over the whole die (three
    iterations, 25 min in run R) for one net.
+8. The partition's tree stage does not check for registers hung on branch
+   nets or for leaves wider than its 30 um cluster diameter: run S has one
+   such register and six such leaves, up to 67.6 um
+   (`scripts/clock_leaf_report.tcl`, `runs/partition_clock_tree.rst`).
 8. The top SDC derates only `fakeram_256x64` by 10%; flat timing adds it on
    the partitions' `fakeram_256x128` itself.
 9. The top's DRC deck runs on a sample of the die's windows, as sign-off
@@ -175,12 +181,13 @@ what is missing.
 | `make flat` | flat timing and flat clock insertion and skew from both sign-off runs (`build/flat/`) |
 | `make scan-sim` | scan flush and capture on both final netlists (`build/scan_sim/`) |
 | `python3 scripts/compare_runs.py A B` | compares two build folders stage by stage (netlists, DEF, SPEF, views, reports, with dates and run times left out); exits 1 on any difference |
+| `openroad scripts/clock_leaf_report.tcl` | leaf clusters, registers on branch nets and register clock arrivals of one database at one corner, with the flow's stage variables (see its header) |
 | `python3 tests/gen_vectors.py` | regenerates the test vectors |
 
 `.ci/run` (which runs `make ci`) passed from a clean clone with an empty HOME
-in 1,329 s at 23dc9d4 (2026-12-27, at low priority beside the release
-sign-off runs); the commits after 23dc9d4 change documents and records
-only. CI runs the partition through placement and none of the top's
+in 1,335 s at 2e96a42, the release commit (2026-12-27); the commits after
+it change documents, records and one analysis script
+(`scripts/clock_leaf_report.tcl`, which no make target runs). CI runs the partition through placement and none of the top's
 stages.
 
 Build results go to `build/`, which you should make a link to a local cache
@@ -196,4 +203,5 @@ folder. A stage is redone when the content of its inputs changes.
 - `doc/release_1.0.rst`: release 1.0, its contents, verdicts and open items.
 - `runs/release_1_1.rst`: the run of record of release 1.1 and the repeat run of its top.
 - `runs/release_1_1_first_runs.rst` and `runs/respin_trials.rst`: the 1.1 flow's first runs and the trials of each of its changes.
+- `runs/partition_clock_tree.rst`: the cause of the partition tree's open clock budget, with trials of the tree stage.
 - `runs/`: the table of runs and a record of each run that decided something.
