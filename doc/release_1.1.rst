@@ -71,7 +71,7 @@ Verdicts
 2. ``signoff run signoff/sorong_dmap.toml`` (``make signoff`` in run S):
    SIGNOFF OPEN, 28 checks pass; open: ``ir`` (2.5347% VDD and 3.633% VSS
    at ``u_part1``, the ``tool:`` row's fault, unchanged with signoff 1.6d).
-   With ``--release`` in run S's clone (from 11:48 UTC): not ended when this was written. On run R's layout, equal to run S's stage by stage, it gave SIGNOFF FAIL, 29 checks pass; failed: ``ir``, since an open item fails a release.
+   With ``--release`` in run S's clone (11:48 to 13:20 UTC): SIGNOFF FAIL, 29 checks pass; failed: ``ir``, since an open item fails a release.
 3. The project's own checks in run S: flat timing PASS (setup and hold,
    both modes, SS and FF) and flat clock PASS; port reference gap FAIL;
    manufacturability PASS at both levels (0 / 0 / 0, 0 reserved-track

@@ -25,7 +25,7 @@ All at 8 threads a stage, on 2026-12-26 and 2026-12-27 (UTC).
    its placement since it slowed run S (run S's top placement took
    1,591 s against run R's 1,309 s). After run S's top final stage, in
    its clone and beside its top sign-off: ``make handoff`` (11:48:55 to
-   12:09:56, exit 0) and the top's ``--release`` sign-off (from 11:48:55, beside the make's own top sign-off).
+   12:09:56, exit 0) and the top's ``--release`` sign-off (11:48:55 to 13:20:51, beside the make's own top sign-off).
 1. Run R (the run of record): ``make -k -j2 signoff`` at f496b03 (flow
    files of 49131aa) from an empty ``build/`` in a fresh clone beside the
    locked limits, from 22:47:08. It was stopped at 03:17 in the threshold
@@ -120,7 +120,11 @@ Sign-off in ``make signoff`` at 2e96a42::
             fail drop/VSS: 3.633 % (at most 1.5), 25.4 mV at u_part1 (93.401, 98.469)
 
 ``--release`` in run S's clone: partition SIGNOFF PASS, 29 checks
-(07:54:02 to 08:11:50); top: not ended when this was written (25 checks done at 12:54, ``ir`` among them FAIL since an open item fails a release, the rest PASS).
+(07:54:02 to 08:11:50); top (11:48:55 to 13:20:51)::
+
+    SIGNOFF FAIL sorong_dmap (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+``ir`` fails there since an open item fails a release.
 
 The reports of ``make measure`` and ``make flat`` equal run R's line for
 line but for the databases' checksums, the clones' paths and one run time

@@ -28,7 +28,7 @@ stages differ).
 1. `dmap_part`: **SIGNOFF PASS** (28 checks); with `--release` in run S's
    clone, SIGNOFF PASS (29 checks).
 2. `sorong_dmap`: **SIGNOFF OPEN** (28 checks pass; open: `ir`, whose
-   pending row has a `tool:` reason); with `--release` on run R's equal layout, SIGNOFF FAIL (29 checks pass; failed: `ir`, since an open item fails a release); run S's own `--release` top run had not ended when this was written.
+   pending row has a `tool:` reason); with `--release` in run S's clone, SIGNOFF FAIL (29 checks pass; failed: `ir`, since an open item fails a release).
    The block is therefore **not signed off**.
 3. Flat timing of both levels passes setup and hold in both modes at SS
    and FF, and flat insertion and skew are within 595 ps and 100 ps at
