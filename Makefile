@@ -16,8 +16,12 @@ STAMP := $(PYTHON) scripts/stamp.py
 RUN_STAGE := $(PYTHON) scripts/run_stage.py
 
 # Threads
-# Pinned so that runs repeat exactly.
-export NUM_CORES := 8
+# Pinned so that runs repeat exactly. Every stage's stamp carries the count,
+# so another count would redo every stage: a NUM_CORES given on make's
+# command line is overridden here (run T's trace target, given NUM_CORES=4,
+# redid the partition from synthesis before it was stopped).
+override NUM_CORES := 8
+export NUM_CORES
 export OMP_NUM_THREADS := $(NUM_CORES)
 
 # Yosys's ABC hangs where TMPDIR is long
