@@ -227,9 +227,12 @@ What it means
 Routed trial
 ------------
 
-Run S's partition folders up to the repair stage, the tree stage and the
-stages after it redone from this change's files, to the final database and
-the slow view. Not run yet; the figures are to be filled from that run.
+The routed trial is the partition of run T (``runs/release_1_2_trial.rst``,
+run 2: every stage from scan on redone with release 1.2's partition files,
+to the final database and both views). Arrivals and leaf figures are from
+``scripts/clock_leaf_report.tcl`` on its final database with its SPEF at
+the slow corner; the slow view's tree paths from ``make measure`` in run T
+(run 6); the final report from the partition's final stage.
 
 .. list-table::
    :header-rows: 1
@@ -241,32 +244,32 @@ the slow view. Not run yet; the figures are to be filled from that run.
    * - slow view clock tree paths (budget 200 ps)
      - 133.6 to 205.0 ps
      - 151.4 to 190.2 ps
-     - to be filled
+     - 148.7 to 186.6 ps
    * - register and SRAM clock arrivals at SS, extracted
      - 184.5 to 252.7 ps (68.2)
      - 204.8 to 237.1 ps (32.3)
-     - to be filled
+     - 202.1 to 233.3 ps (31.3; latest an SRAM clock pin)
    * - register clock arrival spread at SS, extracted
      - 68.2 ps (both ends are registers)
      - not recorded
-     - to be filled
+     - 30.9 ps (202.1 to 233.0 ps; release 1.0: 28.8 ps)
    * - registers on branch nets
      - 1
      - 0
-     - to be filled
+     - 0
    * - leaves over 30 um
      - 6 (largest 67.6 um)
      - 6 (largest 69.0 um)
-     - to be filled
+     - 0 (6 split; 178 leaf nets)
    * - tree stage hold buffers
      - 911
      - not recorded
-     - to be filled
+     - 944
    * - flow's final report: setup SS / hold FF
      - +45.2 / +3.1 ps
      - +40.8 / +4.2 ps
-     - to be filled
+     - +49.3 / +2.7 ps
    * - router DRC markers
      - 0
      - 0
-     - to be filled
+     - 0

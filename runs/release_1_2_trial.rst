@@ -243,6 +243,148 @@ Run 5 (74306d3), from the tree stage on:
    it (146 hold buffers), +10.3 ps setup at SS and +6.5 ps hold at FF on
    global-route parasitics (run S's stage: +0.6 ps setup).
 
-Run 5 was in the detailed route stage when this record was written; the
-stages after it, the top's sign-off and the own checks have not run on
-these flow files.
+Run 6 (5cd61fa, whose flow files are those of 74306d3): the same clone moved
+to 5cd61fa, ``make -k -j2 signoff`` again in the same build from 19:49 UTC,
+from the detailed route stage on (run 5 was cut there by the end of a
+session). It ended at 22:33 UTC; make reported no error and every level's
+exit file reads 0 (make's own exit code was not written down).
+
+Detailed route and ECO
+----------------------
+
+1. Detailed route 2,605 s (router 40 min 15 s elapsed), 0 router markers,
+   0 nets breaking antenna rules, 0 shapes on reserved tracks.
+2. Taps at SS on the routed database with its extraction (``make
+   top-trunk-trace TRACE_DB=build/sorong_dmap/route/5_2_route.odb
+   TRACE_SPEF=build/sorong_dmap/extract/5_3_extract.spef``): part0
+   323.1 ps, part1 324.6 ps, part2 320.5 ps, part3 327.9 ps, spread
+   7.4 ps; the top region's root 235.6 ps. Coupling of the trunk nets to
+   signal nets after routing: 6.19 fF on ``clktrunk_middle_net`` (198.2 um
+   of M6), 1.27 fF on ``clktrunk_root_net`` (154.7 um), 2.20 fF on
+   ``clktrunk_east_net``, 0.80 fF on ``clktrunk_west_net``; no other net's
+   wire on the next track of any trunk net (run S: 28 to 35 fF per tap
+   path, runs/trunk_neighbours.rst).
+3. ECO stage 3,507 s: before it, -0.9 ps setup (1 endpoint), -3.7 ps hold
+   (13 endpoints), 37 slew violations at the ECO's margin; 832 cells added,
+   46 resized, 1,620 nets changed. Its incremental global route ended with
+   48 tracks of overflow on M6 in 47 gcells of the south margin (x 144.78
+   to 262.77 um, y 1.71 to 2.85 um); detailed routing cleared it, 0 router
+   markers. The stage strips the wires of every signal net but the trunk
+   (42,578 nets) and routes them again on their guides, for the reason in
+   its script; its detailed route took 49 min 27 s of the stage. It is the
+   stage that spends the most time on unchanged nets.
+4. Threshold-voltage stage 149 s: 1 swap (``u_ingress/_12176_`` to
+   ``INVx2_ASAP7_75t_L`` for ``u_part2/sym_data[24]``, 334.0 ps before).
+5. Repeater stage 589 s at 8 threads: 1 repeater (``BUFx12f`` on
+   ``part_ext_data[70]`` for ``u_egress/beat_data[196]``), restricted route
+   of 2 nets in a window of 163.95 x 69.33 um (791 wires shown, 43,440
+   hidden), 0 router markers. The full-route fallback did not run. Run S's
+   stage took 1,790 s.
+6. Final stage 196 s.
+
+Sign-off and own checks
+-----------------------
+
+``signoff 1.6d`` with ``--release`` on the top::
+
+    PASS  ir           2 of 2 items passed, 744 s
+            note: nothing fails under the pending row sorong_dmap:ir:drop/* in signoff 1.6d: remove the row if its fault is mended
+    PASS  drc          3 of 3 items passed, 2007 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... cell_area_um2=7566.3 wire_length_um=6.1021e+05 power_mw=223.72 period_ns=1 setup_slack_ns=0.014473 hold_slack_ns=0.007214 ...
+    SIGNOFF PASS sorong_dmap: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run S (release 1.1)
+     - run T
+   * - top sign-off with ``--release``
+     - FAIL (``ir``, an open item)
+     - PASS, 30 checks
+   * - top setup at SS / hold at FF (sign-off)
+     - +3.2 / +1.9 ps
+     - +14.5 / +7.2 ps
+   * - top ``ir``, VDD / VSS, partitions loaded
+     - 2.5347% / 3.633%
+     - 1.12% / 1.17%; ``ir/VDD.tcl`` loads u_part0 to u_part3 with
+       0.036278 W each
+   * - IR budget per rail, partition plus top (command's figure)
+     - 2.894% / 4.063%
+     - passes (``ir_budget: PASS``)
+   * - taps at SS, final database (``make measure``)
+     - 320.3 to 344.9 ps (spread 24.6 ps)
+     - 321.8 to 329.8 ps (spread 8.0 ps)
+   * - top region root / tree
+     - 247.8 / 218.1 to 270.6 ps
+     - 237.2 / 222.8 to 281.6 ps
+   * - partition tree, slow view
+     - 133.6 to 205.0 ps
+     - 148.7 to 186.6 ps
+   * - flat insertion / skew of ``clk``, SS
+     - 527.7 / 90.2 ps
+     - 496.8 / 64.7 ps
+   * - flat insertion / skew of ``clk``, FF
+     - 355.8 / 68.8 ps
+     - 342.4 / 52.6 ps
+   * - flat setup at SS / hold at FF, both modes
+     - +14.3 / +3.1 ps
+     - +24.3 / +2.7 ps
+   * - port gap, input setup / hold allowance
+     - 10.134 ps against 1.0 ps
+     - within 13 / 15 ps at both corners (``check_port_gap: PASS``; FF
+       gap 7.195 ps)
+   * - power (TT, workload)
+     - 224.10 mW
+     - 223.72 mW
+
+Excerpts of run 6's own reports (``build/measure/clock_budget.rpt``,
+``build/flat/clock_tree.rpt``, ``build/flat/flat_timing.rpt``,
+``build/signoff/sorong_dmap/ir/VDD.log`` and ``VSS.log``)::
+
+    tap part0: 323.5 ps, within 360 ps
+    tap part1: 324.8 ps, within 360 ps
+    tap part2: 321.8 ps, within 360 ps
+    tap part3: 329.8 ps, within 360 ps
+    top region root: 237.2 ps, limit 250 ps
+    top region tree: 222.8 to 281.6 ps, limit 310 ps
+    partition tree (slow view): 148.7 to 186.6 ps, limit 200 ps
+    ## session func_SS ... clock clk: 26267 register and SRAM clock pins read
+      max insertion 496.8 ps at u_part3/g_lane[1].u_lane/u_list/u_ram/clk
+      skew 64.7 ps, mean 468.7 ps
+    ## session func_FF ... max insertion 342.4 ps ... skew 52.6 ps, mean 315.4 ps
+    func_SS      setup  worst                 +24.3  u_egress/g_select[11].ext_valid_copy$_DFF_P_/QN -> ext_data[297]
+    func_FF      hold   worst                  +2.7  u_part0/g_lane[1].u_lane/u_llr/rival_gap_8[2][4]$_DFF_P_/QN -> u_part0/g_lane[1].u_lane/u_llr/rival_gap_8[2][5]$_DFF_P_/SI
+    VDD Percentage drop  : 1.12 %
+    VSS Percentage drop  : 1.17 %
+
+``make measure`` (area, clock budgets, supply vias, IR spread and budget
+with both figures, manufacturability of both levels), ``make flat`` and
+``make scan-sim`` all passed. The four rows of the open-items file (``ir``,
+``ir-budget``, ``clock-budget``, ``port-gap``) had nothing left under them;
+release 1.2's commit removes them.
+
+Stage times at 8 threads (run T, top; the partition's are under run 2):
+synthesis 106 s, scan 25 s, floorplan 33 s, grid 107 s, spares 229 s,
+placement 1,201 s, repair 74 s, tree 555 s, trunk stages 926 s in all,
+global route 881 s, detailed route 2,605 s, extraction 63 s, ECO 3,507 s,
+second extraction 62 s, threshold-voltage stage 149 s, repeater stage
+589 s, final 196 s; top sign-off 2,010 s (21:49:29 to 22:22:59 UTC; its ``drc`` 2,007 s).
+
+Thread count on the command line
+--------------------------------
+
+During run 6, ``make top-trunk-trace NUM_CORES=4`` was given in run T's
+clone to read the taps beside the running ECO stage. Every stage stamp
+carries the thread count, so the target redid the top's synthesis and the
+partition from synthesis to the tree stage at 4 threads; it was stopped in
+the partition's trunk stage, before that stage wrote its database. The
+running ``make signoff`` had read its stamps already and went on. The
+stages were then redone at 8 threads (``make part-cts``, ``make
+top-synth``): their outputs equal the 4-thread ones (SHA-256 of every
+database from scan to the tree stage, both synthesis netlists), and the
+redone trunk stage's database equals run 5's, since the first trunk
+repass's stamp read unchanged. No later stage was redone. The trunk
+stage's log of run 5 was overwritten. From release 1.2's commit the
+Makefile overrides a thread count given on make's command line.

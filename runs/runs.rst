@@ -341,6 +341,16 @@ slow corner, hold the worst hold slack at the fast corner.
      - not routed
      - 2 trunk markers at 094fd83
      - not recorded
+   * - release 1.2 trial (T), run 6
+     - 5cd61fa (flow files of 74306d3)
+     - sorong_dmap
+     - detailed route to sign-off and own checks; SIGNOFF PASS with ``--release`` (30 checks), make measure, flat and scan-sim pass (``runs/release_1_2_trial.rst``)
+     - +14.5
+     - 0
+     - +7.2
+     - 0 at global route; 48 tracks on M6 in the ECO's incremental global route, cleared by its detailed route
+     - 0
+     - 7,566.3
 Records: "Partition trial placement", "Top level trial placement", "Settings
 table lost under Yosys's reading", "Partition routed and signed off but for
 one item", "Top level: first route and sign-off", "Top level: IR drop, clock

@@ -326,3 +326,24 @@ Not checked
    the stub allowance in trial B and 36 in trial D, against 43 in run S's
    route stage; the manufacturability check on a final database was not
    run.
+
+Run T: the whole flow
+---------------------
+
+Run T (``runs/release_1_2_trial.rst``, runs 5 and 6, flow files of
+74306d3) ran the blockages, the second balance after the repasses, the
+output-port repair and the margin spares together, from the tree stage to
+sign-off at 8 threads. It answers items 1 and 3 above:
+
+1. Global route: no overflow; the south margin's busiest column used 78 of
+   its 80 M6 tracks. The ECO's incremental global route left 48 tracks of
+   overflow on M6 in that margin (x 144.78 to 262.77 um), which its
+   detailed route cleared (0 markers).
+2. Taps at SS: 1.5 ps apart after the second balance (trunk extraction),
+   7.4 ps after detailed routing (320.5 to 327.9 ps), 8.0 ps on the final
+   database (321.8 to 329.8 ps, ``make measure``), against 24.6 ps in run
+   S. Signal nets couple at most 6.19 fF to a trunk net after routing
+   (``clktrunk_middle_net``, 198.2 um of M6).
+3. Flat skew of ``clk``: 64.7 ps at SS and 52.6 ps at FF, against 90.2 ps
+   and 68.8 ps in run S and the aim of 72.8 ps at SS; flat hold at FF
+   +2.7 ps; top hold at FF +7.2 ps in its sign-off.

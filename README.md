@@ -38,30 +38,34 @@ stages differ).
 
 ### Release 1.2 in progress
 
-Release 1.2 closes the items below with the RTL and both outlines
-unchanged; its flow files are those of commit 74306d3, and the commits
-after it change documents and records only. Its run of record has not
-been made. Run T (`runs/release_1_2_trial.rst`), the first trial of these
-flow files at 8 threads a stage, gave:
+Release 1.2 is commit c7cbe82: the flow files of 74306d3, the open-items
+file emptied of its four rows and the thread count held against make's
+command line. It closes the items below with the RTL and both outlines
+unchanged. Its run of record (one `make -k -j2 signoff` at 8 threads a
+stage from an empty `build/` in a fresh clone of c7cbe82 beside the
+locked limits) started at 22:36 UTC on 2026-12-27 and has not ended; it
+will be resumed at the same commit in the same build. Until it ends, the
+figures of the Targets table below stay those of run S. Run T
+(`runs/release_1_2_trial.rst`), the trial of these flow files at 8
+threads a stage, gave:
 
 1. `dmap_part`: **SIGNOFF PASS** with `--release` (29 checks), setup
    +49.3 ps at SS and hold +2.7 ps at FF; register clock arrivals at SS
-   spread 31.3 ps (run S: 68.2 ps); no leaf over 30 um and no register on a
-   branch net.
-2. `sorong_dmap`: on the flow of 094fd83 one part2 padding buffer stood
-   under an M5 strap pair and its two nets shorted to both rails after
-   every trunk repass; 74306d3 keeps padding buffers clear of the M5
-   straps, and run T was restarted from the tree stage on it. There the
-   trunk stages left no router marker, the second balance left the taps
-   1.5 ps apart at SS on the trunk's extraction, and global route had no
-   overflow (south margin M6 at most 78 of 80 tracks) and ended at
-   +10.3 ps setup (SS) and +6.5 ps hold (FF). Detailed routing, the ECO,
-   the top's sign-off and the own checks have not run on these flow
-   files.
-3. A preview of the top's `ir` item on run S's layout with the partition's
-   new supply pins (`runs/partition_supply_pins.rst`): the command passes
-   with all four partitions loaded, 1.1157% (VDD) and 1.166% (VSS)
+   spread 30.9 ps (run S: 68.2 ps); no leaf over 30 um and no register on
+   a branch net.
+2. `sorong_dmap`: **SIGNOFF PASS** with `--release` (30 checks), setup
+   +14.5 ps at SS and hold +7.2 ps at FF. Its `ir` item passes with the
+   four partitions loaded (0.036278 W each): 1.12% (VDD) and 1.17% (VSS)
    against 1.5%.
+3. `make measure`, `make flat` and `make scan-sim` pass: IR budget per
+   rail with the command's figure; clock budgets (taps 321.8 to 329.8 ps,
+   root 237.2 ps, top tree 222.8 to 281.6 ps, partition tree in the slow
+   view 148.7 to 186.6 ps); port gap within 13 / 15 ps at SS and FF; flat
+   setup +24.3 ps and hold +2.7 ps in both modes; flat insertion / skew
+   of `clk` 496.8 / 64.7 ps at SS and 342.4 / 52.6 ps at FF;
+   manufacturability 0 / 0 / 0 at both levels.
+4. Run T was resumed five times in one build across flow-file changes,
+   so it is a trial, not a release run; `make handoff` did not run in it.
 
 The changes, each with its trial record:
 
@@ -154,7 +158,8 @@ Closed in release 1.1 (run S unless named):
 7. The grid script's M8 and M9 comment names the unit that `set_layer_rc`
    takes; the ECO reports the size of its global route's congestion.
 
-Open (each in `signoff/pending`):
+Open in release 1.1 (each a row of `signoff/pending` at 2e96a42; run T
+passed all four, and release 1.2's commit c7cbe82 removes the rows):
 
 1. The top's `ir` item (`tool:`): 2.5347% (VDD) and 3.633% (VSS) by the
    command, which ties each partition's current to the centres of its pin
