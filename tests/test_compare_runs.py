@@ -3,6 +3,7 @@
 import os
 import subprocess
 import sys
+import tempfile
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHECK = os.path.join(REPOSITORY, "scripts", "compare_runs.py")
@@ -46,6 +47,29 @@ def main():
     code, output = run([REFERENCE, os.path.join(CASES, "missing")])
     if code != 2 or "compare_runs: FAIL" not in output:
         failures.append(f"a missing build did not fail (exit {code})")
+
+    # A manifest of one run: the same run compares equal with it, the bad
+    # run differs in its place stage, and a manifest line that can't be
+    # parsed stops the comparison
+    with tempfile.TemporaryDirectory(prefix="test_compare_runs_") as work:
+        manifest = os.path.join(work, "run_a.tsv")
+        code, output = run(["--write-manifest", manifest, REFERENCE])
+        if code != 0 or not os.path.isfile(manifest):
+            failures.append(f"the manifest was not written (exit {code})")
+        code, output = run(["--manifest", manifest, SAME])
+        if code != 0 or "equal    place" not in output:
+            failures.append(f"the same run differed from the manifest (exit {code})")
+        code, output = run(["--manifest", manifest, BAD])
+        if code != 1 or "differs  place: slack.rpt differs" not in output:
+            failures.append(f"the bad run did not differ from the manifest (exit {code})")
+        broken = os.path.join(work, "broken.tsv")
+        with open(manifest, encoding="utf-8") as handle:
+            text = handle.read()
+        with open(broken, "w", encoding="utf-8") as handle:
+            handle.write(text + "place\tslack.rpt\tnot a digest\n")
+        code, output = run(["--manifest", broken, REFERENCE])
+        if code != 2 or "not parsed" not in output:
+            failures.append(f"a broken manifest did not stop the comparison (exit {code})")
 
     for failure in failures:
         print(f"test_compare_runs: FAIL, {failure}")
