@@ -2,8 +2,8 @@
 """Compare two build folders stage by stage.
 
     compare_runs.py BUILD_A BUILD_B [--work DIR] [--openroad CMD] [--alias TEXT_A TEXT_B]
-    compare_runs.py --write-manifest FILE BUILD [--own TEXT]...
-    compare_runs.py --manifest FILE BUILD [--own TEXT]...
+    compare_runs.py --write-manifest FILE BUILD [--own TEXT]... [--under FOLDER]...
+    compare_runs.py --manifest FILE BUILD [--own TEXT]... [--under FOLDER]...
 
 A stage folder is any folder at or under BUILD that holds a stage.log or an
 .odb. For every stage folder present in both builds, the text outputs
@@ -24,7 +24,9 @@ stage, the number of its normalized lines and their SHA-256 digest, and
 given by --own (such as the working tree's path) are replaced by
 placeholders in their order, so two runs in different trees give equal
 digests when each names its own tree. A manifest line that can't be parsed
-stops the comparison with exit 2.
+stops the comparison with exit 2. --under limits every mode to the stage
+folders at or under the folders it names, such as the two levels' flow
+stages without the hand-off's.
 """
 
 import argparse
@@ -92,6 +94,9 @@ def parse_arguments():
                         help="write the digests of BUILD's stage outputs to FILE")
     parser.add_argument("--manifest", metavar="FILE",
                         help="compare BUILD with the digests in FILE")
+    parser.add_argument("--under", action="append", default=[], metavar="FOLDER",
+                        help="compare only the stage folders at or under FOLDER (relative to "
+                        "the build; may be given more than once); default: every stage folder")
     parser.add_argument("--own", action="append", default=[], metavar="TEXT",
                         help="with a manifest: a text of BUILD's outputs replaced by a placeholder "
                         "(such as the working tree's path), in order")
@@ -111,13 +116,19 @@ def is_stage_folder(path):
     return "stage.log" in names or any(name.endswith(".odb") for name in names)
 
 
-def stage_folders(root):
-    """Stage folders under root, by path relative to it ('.' for root)."""
+def stage_folders(root, under=()):
+    """Stage folders under root, by path relative to it ('.' for root); with
+    under, only those at or under one of its relative folders."""
     stages = {}
     for folder, subfolders, _ in os.walk(root):
         subfolders.sort()
-        if is_stage_folder(folder):
-            stages[os.path.relpath(folder, root)] = folder
+        if not is_stage_folder(folder):
+            continue
+        relative = os.path.relpath(folder, root)
+        if under and not any(relative == top or relative.startswith(top.rstrip("/") + "/")
+                             for top in under):
+            continue
+        stages[relative] = folder
     return stages
 
 
@@ -343,7 +354,7 @@ def manifest_mode(args, work):
         except (OSError, ValueError) as error:
             print(f"compare_runs: FAIL, {error}", file=sys.stderr)
             return 2
-    stages = stage_folders(build)
+    stages = stage_folders(build, args.under)
     if not stages:
         print(f"compare_runs: FAIL, no stage folder in {build}", file=sys.stderr)
         return 2
@@ -393,8 +404,8 @@ def build_mode(args, work):
         if not os.path.isdir(build):
             print(f"compare_runs: FAIL, no folder {build}", file=sys.stderr)
             return 2
-    stages_a = stage_folders(build_a)
-    stages_b = stage_folders(build_b)
+    stages_a = stage_folders(build_a, args.under)
+    stages_b = stage_folders(build_b, args.under)
     common = sorted(set(stages_a) & set(stages_b))
     if not common:
         print("compare_runs: FAIL, no stage folder in both builds", file=sys.stderr)

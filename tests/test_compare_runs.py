@@ -62,6 +62,13 @@ def main():
         code, output = run(["--manifest", manifest, BAD])
         if code != 1 or "differs  place: slack.rpt differs" not in output:
             failures.append(f"the bad run did not differ from the manifest (exit {code})")
+        # A manifest of the place stage alone holds no other stage
+        place_only = os.path.join(work, "place_only.tsv")
+        code, output = run(["--write-manifest", place_only, REFERENCE, "--under", "place"])
+        with open(place_only, encoding="utf-8") as handle:
+            stages = {line.split("\t")[0] for line in handle if not line.startswith("#")}
+        if code != 0 or stages != {"place"}:
+            failures.append(f"--under place wrote the stages {sorted(stages)} (exit {code})")
         broken = os.path.join(work, "broken.tsv")
         with open(manifest, encoding="utf-8") as handle:
             text = handle.read()
