@@ -355,7 +355,7 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
      - the tree stage's own stops, seen to fail once (cluster size 20; the
        split taken out); ``scripts/clock_leaf_report.tcl``; partition tree
        in the slow view (``make measure``)
-     - open until the run of record at c7cbe82 repeats it; in run T: the tree stage split 6 leaves (0 over 30 um, 0 registers on branch nets, register arrivals at SS spread 30.9 ps), both stops failed once in trials, and the partition tree in the slow view read 148.7 to 186.6 ps against 200 ps (``make measure``, run T run 6; ``runs/partition_leaf_split.rst``)
+     - closed: in run V, the run of record at c7cbe82, the tree stage split 6 leaves (0 over 30 um, 0 registers on branch nets, register arrivals at SS spread 30.9 ps (registers, 202.1 to 233.0 ps; 31.3 ps with the two SRAM clock pins)) and the partition tree in the slow view read 148.7 to 186.6 ps against 200 ps (``make measure``; ``runs/release_1_2.rst``); both stops failed once in trials (``runs/partition_leaf_split.rst``). Before, in run T: the tree stage split 6 leaves (0 over 30 um, 0 registers on branch nets, register arrivals at SS spread 30.9 ps), both stops failed once in trials, and the partition tree in the slow view read 148.7 to 186.6 ps against 200 ps (``make measure``, run T run 6; ``runs/partition_leaf_split.rst``)
    * - DR-32
      - No tree aim closes the port reference gap at both corners: the top's
        own clk mean was 10.134 ps early at SS in release 1.1 against a
@@ -368,7 +368,7 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
        15 ps on input hold (specification, section 8.5), set before the run
        that they judge.
      - ``make flat``'s port gap check at SS and FF
-     - open until the run of record at c7cbe82 repeats it; in run T: allowances set at 13 and 15 ps before run T from the gaps of runs S and earlier (specification, section 8.5); run T's gap lay within them at SS and FF (``check_port_gap: PASS``, FF gap 7.195 ps), and the top's sign-off passed hold at FF with +7.2 ps
+     - closed: in run V, the run of record at c7cbe82, the gap lay within the allowances at SS and FF (-8.691 ps at SS, +7.195 ps at FF, ``check_port_gap: PASS``; ``runs/release_1_2.rst``). Before, in run T: allowances set at 13 and 15 ps before run T from the gaps of runs S and earlier (specification, section 8.5); run T's gap lay within them at SS and FF (``check_port_gap: PASS``, FF gap 7.195 ps), and the top's sign-off passed hold at FF with +7.2 ps
    * - DR-33
      - Cutting the repeater stage's route can't bring the release run under
        5 h: run S took 6 h 19 min, and with the hand-off and a second top
@@ -380,7 +380,7 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
        session's end is resumed at the same commit in the same build
        (specification, section 9.10).
      - the stage times of the run of record
-     - open: ``make signoff`` runs one ``--release`` sign-off per level; run T's repeater stage took 589 s at 8 threads with the restricted route (run S: 1,790 s); the ECO stage reroutes every signal net (3,507 s in run T) and is named as the stage that spends the most time on unchanged nets (``runs/release_1_2_trial.rst``); the run of record at c7cbe82 started at 22:36 UTC on 2026-12-27 alone on the machine, and its stage times are not yet measured
+     - closed: run V, the run of record at c7cbe82, ran alone on the machine at 8 threads a stage and took 4 h 41 min 54 s with one ``--release`` sign-off per level (partition 374 s, top 1,929 s); its repeater stage took 505 s with the restricted route; the ECO stage, which routes every signal net again (2,761 s), and the partition's first trunk repass (467 s, two nets over the whole die) are named as the stages that spend time on unchanged nets. Run U, the first start of the same run, was cut by the machine's shutdown and its build lost, so run V started again from an empty build; nothing was resumed (``runs/release_1_2.rst``)
    * - DR-34
      - A shield beside the trunk adds the capacitance it should keep out,
        where the south margin is already full: the root branch reads
@@ -393,7 +393,7 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
        reported at global route.
      - tap arrivals before and after signal routing
        (``make top-trunk-trace``); the global route stage's margin report
-     - open until the run of record at c7cbe82 repeats it; in run T: taps at SS 1.5 ps apart after the second balance, 7.4 ps after detailed routing and 8.0 ps on the final database (run S: 24.6 ps); global route without overflow, the margin's M6 at most 78 of 80 tracks with the port buffers and margin spares in place; flat skew 64.7 ps at SS and 52.6 ps at FF (``runs/trunk_neighbours.rst``, ``runs/release_1_2_trial.rst``)
+     - closed: in run V, the run of record at c7cbe82, taps at SS 321.8 to 329.8 ps (8.0 ps apart) on the final database, global route without overflow (the margin's M6 at most 78 of 80 tracks), flat skew 64.7 ps at SS and 52.6 ps at FF (``runs/release_1_2.rst``). Before, in run T: taps at SS 1.5 ps apart after the second balance, 7.4 ps after detailed routing and 8.0 ps on the final database (run S: 24.6 ps); global route without overflow, the margin's M6 at most 78 of 80 tracks with the port buffers and margin spares in place; flat skew 64.7 ps at SS and 52.6 ps at FF (``runs/trunk_neighbours.rst``, ``runs/release_1_2_trial.rst``)
    * - DR-35
      - Spare clk flops in the south margin would hang on the trunk (about
        172 ps against the tree's 528 ps) or on a branch of 157 to 232 um.
@@ -402,4 +402,4 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
        the spare map records each spare flop's clock, and its check fails a
        clk flop in a margin cluster.
      - the spare map check (``make handoff``, ``make ci`` cases); flat skew
-     - open: nine margin clusters hold combinational spares and a tie cell; the spare map check's cases fail a ``clk`` flop in a margin cluster and a wrong clock column (``make ci``); run T's flat skew 64.7 ps at SS; the spare map check on a released layout waits for ``make handoff`` in the run of record's clone
+     - closed: nine margin clusters hold combinational spares and a tie cell; the spare map check's cases fail a ``clk`` flop in a margin cluster and a wrong clock column (``make ci``); on run V's final databases the spare map checks pass (``make handoff``: margin farthest design cell 17.01 um from a cluster, 81 margin spares, ``check_spare_map: PASS`` at both levels) and flat skew reads 64.7 ps at SS and 52.6 ps at FF
