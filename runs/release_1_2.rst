@@ -293,3 +293,8 @@ the run with::
 
 The next run of c7cbe82 is compared with them by ``--manifest``, each run
 naming its own working tree and build folder by ``--own`` in that order.
+As a check of the digests themselves, run V's build was compared with the
+manifest once, with the DEFs written again from every .odb in a second
+set of OpenROAD sessions: ``compare_runs: 0 of 44 stages differ``
+(06:02 to 06:13 UTC). This shows that the manifest and the DEF dumps
+repeat; it does not compare two runs.
