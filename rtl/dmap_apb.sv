@@ -161,9 +161,17 @@ module dmap_apb (
 
     assign settings_capture = settings_request_sync & !settings_ack;
 
+    // A clk reset alone must not take the acknowledge down while the
+    // synchronized request is still high: the pclk side would read that as
+    // the end of its transfer, start the next one, and take the acknowledge
+    // raised after the reset as the answer to it. During the reset the
+    // acknowledge may only fall, and only with the request; it does not rise,
+    // since nothing is captured. At power-up the request is low once presetn
+    // has been low for its minimum length (specification, section 8.3), which
+    // clears the acknowledge.
     always_ff @(posedge clk) begin
         if (clk_reset) begin
-            settings_ack <= 1'b0;
+            settings_ack <= settings_ack & settings_request_sync;
             settings_valid <= 1'b0;
         end else begin
             settings_ack <= settings_request_sync;
@@ -187,8 +195,33 @@ module dmap_apb (
     logic       status_ack_sync;
     logic       status_load;
 
+    // Status guard after a clk reset
+    // A clk reset drops the request, which the pclk side may still see high
+    // in its synchronizer, or may have acknowledged without the clk side
+    // seeing it. A new request raised before the pclk side has seen the old
+    // one fall would merge with it: the pclk side would capture the held
+    // register while it changes and acknowledge once for both. The guard
+    // holds back the first load after a clk reset until the old request's
+    // fall has passed the pclk synchronizer and any acknowledge has fallen
+    // and passed the clk synchronizer: three pclk periods of at most
+    // 10.05 ns and two clk cycles, 32.2 ns. It counts from the release, so
+    // the reset's own length is further margin.
+    localparam int STATUS_GUARD_CYCLES = 40;
+    localparam int STATUS_GUARD_WIDTH = $clog2(STATUS_GUARD_CYCLES + 1);
+
+    logic [STATUS_GUARD_WIDTH-1:0] status_guard;
+
+    always_ff @(posedge clk) begin
+        if (clk_reset) begin
+            status_guard <= STATUS_GUARD_WIDTH'(STATUS_GUARD_CYCLES);
+        end else if (status_guard != '0) begin
+            status_guard <= status_guard - 1'b1;
+        end
+    end
+
     assign status_events = {pri_framing, sym_framing};
-    assign status_load = !status_request & !status_ack_sync & (status_pending != 2'b00);
+    assign status_load = !status_request & !status_ack_sync & (status_pending != 2'b00)
+                       & (status_guard == '0);
 
     always_ff @(posedge clk) begin
         if (clk_reset) begin

@@ -46,13 +46,13 @@ reason = "request and acknowledge of the settings (pclk to clk) and status (clk 
 scheme = "qualified"
 from = ["u_apb.settings_held"]
 to = ["u_apb.settings_gain", "u_apb.settings_clip"]
-reason = "FRAME_CFG held in pclk while the request is high; the clk side captures it on the rise of the synchronized request"
+reason = "FRAME_CFG held in pclk from the load until the acknowledge is seen, so stable while the request is high; the clk side captures it on the rise of the synchronized request, and its acknowledge does not fall while that request is high, in a clk reset too"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.status_held"]
 to = ["u_apb.status"]
-reason = "framing status held in clk while the request is high; the pclk side ORs it into STATUS on the rise of the synchronized request"
+reason = "framing status held in clk from the load until the acknowledge is seen, so stable while the request is high; the pclk side ORs it into STATUS on the rise of the synchronized request. After a clk reset the first load waits 40 clk cycles, until the pclk side has seen the old request fall and its acknowledge has fallen"
 
 # Raw resets: asserted asynchronously at the pins, released through the
 # two-flop synchronizers in dmap_reset. Shift mode only shifts the chains.

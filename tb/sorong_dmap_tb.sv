@@ -72,6 +72,30 @@ module sorong_dmap_tb;
   localparam int SETTLE_CYCLES = 100;
   localparam int MAX_ERRORS = 20;
 
+  // Handshakes across a clk reset (specification, sections 7.2, 7.3 and 8.3)
+  // A prior beat can first transfer at the fifth rising edge of clk after
+  // rst_n rises (section 8.2). The status sweep puts the reset's first low
+  // edge at each of one pclk period of offsets after a symbol beat that
+  // raised an event, and a second event at each of the first 20 edges at
+  // which a prior beat can transfer after the release.
+  localparam int PRI_FIRST_EDGE = 5;
+  localparam int STATUS_EVENT_EDGES = 20;
+  localparam int STATUS_RESET_FIRST_OFFSET = 8;
+  localparam int STATUS_RESET_OFFSETS = 10;
+  localparam int MANUAL_WAIT_CYCLES = 2000;
+  // The settings storms: 40 writes before any clk reset since power-up and
+  // 40 after storms of two to six minimum-length clk resets, 1 to 30 cycles
+  // apart. A transfer begun after a write that completes at pclk edge W
+  // raises its request at W + 1; its acknowledge passes the two-flop
+  // synchronizer by W + 3 and sets APPLIED at W + 4, so a read completing at
+  // W + 4 or earlier reads APPLIED = 0.
+  localparam int STORM_WRITES = 40;
+  localparam int STORM_MIN_PULSES = 2;
+  localparam int STORM_MAX_PULSES = 6;
+  localparam int STORM_MAX_GAP_CYCLES = 30;
+  localparam int APPLIED_FIRST_READ_EDGE = 5;
+  localparam int APPLIED_READS = 30;
+
   // Ports
   logic clk;
   logic rst_n;
@@ -216,6 +240,13 @@ module sorong_dmap_tb;
   int frames_only_a;
   int frames_only_b;
   int frames_both;
+
+  // Single beats that a test drives outside the streams (manual_drive)
+  bit manual_drive;
+  bit manual_sym_offer;
+  int manual_sym_taken;
+  int manual_pri_edge;
+  int manual_pri_taken;
 
   // APB state, in the pclk domain
   bit apb_busy;
@@ -600,9 +631,39 @@ module sorong_dmap_tb;
     return cycle + 1 >= early_cycle[frame * GROUPS + group];
   endfunction
 
+  // Manual beats: symbol beat 0 with sym_last high, offered until taken, and
+  // prior beat 0 with pri_last high, offered so that it transfers at the edge
+  // of cycle manual_pri_edge. Each raises a framing event (section 5.7).
+  task automatic drive_manual_symbol();
+    if (sym_valid === 1'b1 && sym_ready === 1'b1) begin
+      manual_sym_taken = cycle;
+      manual_sym_offer = 1'b0;
+    end
+    sym_valid <= manual_sym_offer;
+    sym_data <= {draw(), draw(), draw(), draw()};
+    sym_last <= 1'b1;
+  endtask
+
+  task automatic drive_manual_prior();
+    bit offer;
+    offer = pri_valid === 1'b1;
+    if (pri_valid === 1'b1 && pri_ready === 1'b1) begin
+      manual_pri_taken = cycle;
+      offer = 1'b0;
+    end
+    if (manual_pri_edge >= 0 && cycle + 1 == manual_pri_edge) offer = 1'b1;
+    pri_valid <= offer;
+    pri_data <= {draw(), draw(), draw(), draw(), draw(), draw()};
+    pri_last <= 1'b1;
+  endtask
+
   // A source holds valid and data until the transfer, so only a free driver draws anew
   task automatic drive_symbols();
     bit holding;
+    if (manual_drive) begin
+      drive_manual_symbol();
+      return;
+    end
     holding = sym_valid === 1'b1 && sym_ready !== 1'b1 && !restart_pending;
     if (holding) return;
     if (symbol_offer_allowed(sym_beat) && (chance(sym_percent) || (sweep_rows > 0 && sym_beat == 0))) begin
@@ -618,6 +679,10 @@ module sorong_dmap_tb;
 
   task automatic drive_priors();
     bit holding;
+    if (manual_drive) begin
+      drive_manual_prior();
+      return;
+    end
     holding = pri_valid === 1'b1 && pri_ready !== 1'b1 && !restart_pending;
     if (holding) return;
     if (prior_offer_allowed(pri_beat) && chance(pri_percent)) begin
@@ -1465,6 +1530,225 @@ module sorong_dmap_tb;
     // An access that starts in pclk reset completes only after it
     write_during_preset(32'h00000A05);
     apb_expect(ADDR_STATUS, 32'h0, "STATUS after a write that waited through a pclk reset");
+
+    // APPLIED across storms of clk resets
+    storm_settings();
+  endtask
+
+  // Index of the rising edge of pclk at the current time
+  function automatic int pclk_edge_now();
+    return int'(($realtime - PCLK_PHASE_NS) / PCLK_PERIOD_NS);
+  endfunction
+
+  // Wait for the edge of clk cycle `target`, then step off the edge
+  task automatic wait_until_cycle(input int target);
+    while (cycle < target) begin
+      @(posedge clk);
+      #(period_ns * 0.3);
+    end
+  endtask
+
+  // A framing event after a minimum-length clk reset that hit a status transfer
+  // Specification, section 7.3: no event is lost. A symbol beat with sym_last
+  // wrong starts a status transfer; the reset's first low edge follows it by
+  // each offset of one pclk period; a prior beat with pri_last wrong then
+  // transfers at each of the first STATUS_EVENT_EDGES edges at which a prior
+  // beat can. PRI_FRAMING must reach STATUS. SYM_FRAMING, whose transfer the
+  // reset interrupted, may or may not (section 8.3).
+  task automatic sweep_status_after_rst();
+    logic [31:0] value;
+    int release_cycle_now;
+    int event_time_ns;
+    int latency_pclk;
+    int worst_latency_pclk;
+    int sym_seen;
+    int waited;
+    bit found;
+    worst_latency_pclk = 0;
+    sym_seen = 0;
+    streams_on = 1'b0;
+    eager = 1'b1;
+    manual_pri_edge = -1;
+    manual_sym_offer = 1'b0;
+    manual_drive = 1'b1;
+    $display("cycle %0d: status sweep, rst_n at %0d offsets after a SYM_FRAMING beat, PRI_FRAMING at edges %0d to %0d after the release",
+             cycle, STATUS_RESET_OFFSETS, PRI_FIRST_EDGE, PRI_FIRST_EDGE + STATUS_EVENT_EDGES - 1);
+    for (int offset = STATUS_RESET_FIRST_OFFSET; offset < STATUS_RESET_FIRST_OFFSET + STATUS_RESET_OFFSETS; offset++) begin
+      for (int edge_index = PRI_FIRST_EDGE; edge_index < PRI_FIRST_EDGE + STATUS_EVENT_EDGES; edge_index++) begin
+        apb_write(ADDR_STATUS, 32'h3, 1'b0);
+
+        // First event: a symbol beat, once the settings have arrived after the last reset
+        manual_sym_taken = -1;
+        manual_sym_offer = 1'b1;
+        waited = 0;
+        while (manual_sym_taken < 0) begin
+          waited++;
+          if (waited > MANUAL_WAIT_CYCLES) begin
+            fail("status sweep: the symbol beat was not taken");
+            finish_run();
+          end
+          wait_until_cycle(cycle + 1);
+        end
+
+        // The reset: its first low edge is `offset` edges after the beat
+        wait_until_cycle(manual_sym_taken + offset - 1);
+        rst_n = 1'b0;
+        repeat (RST_CYCLES) @(posedge clk);
+        #(period_ns * 0.3);
+        rst_n = 1'b1;
+        release_cycle_now = cycle;
+
+        // Second event: a prior beat at edge `edge_index` after the release
+        manual_pri_taken = -1;
+        manual_pri_edge = release_cycle_now + edge_index;
+        wait_until_cycle(manual_pri_edge);
+        event_time_ns = int'($realtime);
+        if (manual_pri_taken != manual_pri_edge) begin
+          fail($sformatf("status sweep: prior beat taken at edge %0d after the release, expected %0d",
+                         manual_pri_taken - release_cycle_now, edge_index));
+        end
+        manual_pri_edge = -1;
+
+        // PRI_FRAMING must arrive; nothing else may show
+        found = 1'b0;
+        for (int i = 0; i < STATUS_POLLS && !found; i++) begin
+          apb_read(ADDR_STATUS, value, 1'b0);
+          if ((value & ~32'h3) != 0 || $isunknown(value)) begin
+            fail($sformatf("status sweep: STATUS %h", value));
+          end
+          if (value[1] === 1'b1) begin
+            found = 1'b1;
+            latency_pclk = (int'($realtime) - event_time_ns + int'(PCLK_PERIOD_NS) - 1) / int'(PCLK_PERIOD_NS);
+            if (latency_pclk > worst_latency_pclk) worst_latency_pclk = latency_pclk;
+            if (value[0] === 1'b1) sym_seen++;
+          end
+        end
+        if (!found) begin
+          fail($sformatf("status sweep: PRI_FRAMING at edge %0d after a clk reset %0d cycles after a SYM_FRAMING beat never reached STATUS (%h)",
+                         edge_index, offset, value));
+        end
+      end
+    end
+    manual_drive = 1'b0;
+    $display("cycle %0d: status sweep done: %0d cases, PRI_FRAMING read within %0d pclk cycles of its beat, SYM_FRAMING also in %0d",
+             cycle, STATUS_RESET_OFFSETS * STATUS_EVENT_EDGES, worst_latency_pclk, sym_seen);
+  endtask
+
+  // A FRAME_CFG write, then CFG_STATE read in every access after it
+  // The write completes at pclk edge W. The reads follow back to back, each a
+  // setup and an access phase, so they complete at W + 2, W + 4 and so on; with
+  // `idle` set, one idle cycle first moves them to W + 3, W + 5 and so on.
+  // APPLIED must read 0 at every read before W + APPLIED_FIRST_READ_EDGE, and
+  // must read 1 within APPLIED_READS reads. Returns the edge of the first 1.
+  task automatic write_then_read_applied(input int value, input bit idle, output int applied_edge);
+    int write_edge;
+    int read_edge;
+    bit ready;
+    logic [31:0] read_data;
+    int waits;
+    wait (!apb_busy);
+    apb_busy = 1'b1;
+    settled = 1'b0;
+    programmed_value = value & CFG_MASK;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = ADDR_FRAME_CFG;
+    apb_pwdata = value;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      #(PCLK_PERIOD_NS / 2.0 - APB_SAMPLE_LEAD_NS);
+      ready = apb_pready === 1'b1;
+      @(posedge pclk);
+      if (ready) break;
+      waits++;
+      if (waits > APB_MAX_WAITS) begin
+        fail("FRAME_CFG write never completed");
+        finish_run();
+      end
+      @(negedge pclk);
+    end
+    write_edge = pclk_edge_now();
+    applied_edge = -1;
+    @(negedge pclk);
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = ADDR_CFG_STATE;
+    if (idle) begin
+      apb_psel = 1'b0;
+      @(negedge pclk);
+      apb_psel = 1'b1;
+    end
+    for (int i = 0; i < APPLIED_READS && applied_edge < 0; i++) begin
+      @(negedge pclk);
+      apb_penable = 1'b1;
+      #(PCLK_PERIOD_NS / 2.0 - APB_SAMPLE_LEAD_NS);
+      ready = apb_pready === 1'b1;
+      read_data = apb_prdata;
+      @(posedge pclk);
+      if (!ready) begin
+        fail("CFG_STATE read waited, expected two cycles");
+        finish_run();
+      end
+      read_edge = pclk_edge_now() - write_edge;
+      if (read_data[0] === 1'b1) begin
+        applied_edge = read_edge;
+        if (read_edge < APPLIED_FIRST_READ_EDGE) begin
+          fail($sformatf("CFG_STATE.APPLIED read 1 at edge W + %0d after a FRAME_CFG write, before any transfer begun after it can complete",
+                         read_edge));
+        end
+      end else if (read_data[0] !== 1'b0) begin
+        fail($sformatf("CFG_STATE.APPLIED read %b", read_data[0]));
+      end
+      @(negedge pclk);
+      apb_penable = 1'b0;
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy = 1'b0;
+    if (applied_edge < 0) begin
+      fail($sformatf("CFG_STATE.APPLIED still 0 %0d reads after a FRAME_CFG write", APPLIED_READS));
+    end else begin
+      settled_value = programmed_value;
+      settled = 1'b1;
+    end
+  endtask
+
+  // FRAME_CFG writes before any clk reset and after storms of minimum-length
+  // clk resets (specification, section 7.2: APPLIED is 0 from the write until
+  // a transfer begun after it has completed)
+  task automatic storm_settings();
+    int value;
+    int pulses;
+    int applied_edge;
+    int first_before [2];
+    int first_after [2];
+    streams_on = 1'b0;
+    first_before = '{1 << 30, 0};
+    first_after = '{1 << 30, 0};
+    for (int i = 0; i < STORM_WRITES; i++) begin
+      value = (i % 2 == 0) ? 32'h00000A05 : (cfg_a[0] & CFG_MASK);
+      write_then_read_applied(value, i % 4 >= 2, applied_edge);
+      if (applied_edge >= 0 && applied_edge < first_before[0]) first_before[0] = applied_edge;
+      if (applied_edge > first_before[1]) first_before[1] = applied_edge;
+    end
+    for (int i = 0; i < STORM_WRITES; i++) begin
+      pulses = STORM_MIN_PULSES + int'(draw() % (STORM_MAX_PULSES - STORM_MIN_PULSES + 1));
+      for (int p = 0; p < pulses; p++) begin
+        pulse_rst(RST_CYCLES, 0);
+        wait_cycles(1 + int'(draw() % STORM_MAX_GAP_CYCLES));
+      end
+      value = (i % 2 == 0) ? 32'h00000A05 : (cfg_a[0] & CFG_MASK);
+      write_then_read_applied(value, i % 4 >= 2, applied_edge);
+      if (applied_edge >= 0 && applied_edge < first_after[0]) first_after[0] = applied_edge;
+      if (applied_edge > first_after[1]) first_after[1] = applied_edge;
+    end
+    $display("cycle %0d: APPLIED first read 1 at W + %0d to W + %0d in %0d writes before clk resets, W + %0d to W + %0d in %0d after storms",
+             cycle, first_before[0], first_before[1], STORM_WRITES, first_after[0], first_after[1], STORM_WRITES);
+    apb_expect(ADDR_FRAME_CFG, value & CFG_MASK, "FRAME_CFG after the storms");
   endtask
 
   // Misplaced sym_last and pri_last: sticky bits, unchanged beat counts
@@ -1501,6 +1785,9 @@ module sorong_dmap_tb;
 
     wait_streams_done();
     expect_status_clear();
+
+    // Events after a clk reset that hit a status transfer
+    sweep_status_after_rst();
   endtask
 
   // Main
@@ -1548,6 +1835,11 @@ module sorong_dmap_tb;
     frames_only_b = 0;
     frames_both = 0;
     apb_busy = 1'b0;
+    manual_drive = 1'b0;
+    manual_sym_offer = 1'b0;
+    manual_sym_taken = -1;
+    manual_pri_edge = -1;
+    manual_pri_taken = -1;
     settled = 1'b1;
     settled_value = CFG_RESET & CFG_MASK;
     programmed_value = CFG_RESET & CFG_MASK;
