@@ -95,6 +95,9 @@ module sorong_dmap_tb;
   localparam int STORM_MAX_GAP_CYCLES = 30;
   localparam int APPLIED_FIRST_READ_EDGE = 5;
   localparam int APPLIED_READS = 30;
+  // sym_ready rises at most 10 pclk cycles after rst_n is released while
+  // presetn is high (section 8.3)
+  localparam real SYM_READY_MAX_NS = 10 * PCLK_PERIOD_NS;
 
   // Ports
   logic clk;
@@ -248,6 +251,14 @@ module sorong_dmap_tb;
   int manual_pri_edge;
   int manual_pri_taken;
 
+  // sym_ready after a clk reset alone
+  bit ready_waiting;
+  bit ready_preset_seen;
+  bit ready_rst_prev;
+  real ready_release_ns;
+  real ready_worst_ns;
+  int ready_resets;
+
   // APB state, in the pclk domain
   bit apb_busy;
   bit settled;
@@ -363,6 +374,32 @@ module sorong_dmap_tb;
     drive_symbols();
     drive_priors();
     restart_pending = 1'b0;
+  end
+
+  // sym_ready after rst_n is released: measured from the first rising edge
+  // of clk with rst_n high to the first at which sym_ready is high, for each
+  // clk reset in which presetn stays high from the fall of rst_n on
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      if (ready_rst_prev) ready_preset_seen = 1'b0;
+      ready_waiting = 1'b1;
+      ready_release_ns = -1.0;
+    end else if (ready_waiting && ready_release_ns < 0.0) begin
+      ready_release_ns = $realtime;
+    end
+    ready_rst_prev = rst_n === 1'b1;
+    if (presetn !== 1'b1) ready_preset_seen = 1'b1;
+    if (ready_waiting && ready_release_ns >= 0.0 && sym_ready === 1'b1) begin
+      ready_waiting = 1'b0;
+      if (!ready_preset_seen) begin
+        ready_resets++;
+        if ($realtime - ready_release_ns > ready_worst_ns) ready_worst_ns = $realtime - ready_release_ns;
+        if ($realtime - ready_release_ns > SYM_READY_MAX_NS) begin
+          fail($sformatf("sym_ready rose %0.1f ns after rst_n was released with presetn high, limit %0.1f ns",
+                         $realtime - ready_release_ns, SYM_READY_MAX_NS));
+        end
+      end
+    end
   end
 
   // Restart every stream from frame 0 once the block is in reset
@@ -1009,6 +1046,10 @@ module sorong_dmap_tb;
     if (finished) return;
     $display("cycles %0d, frames checked: %0d only A, %0d only B, %0d both; longest symbol stall %0d cycles",
              cycle, frames_only_a, frames_only_b, frames_both, sym_stall_max);
+    if (ready_resets > 0) begin
+      $display("sym_ready rose at most %0.1f ns after the release in %0d clk resets with presetn high",
+               ready_worst_ns, ready_resets);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1835,6 +1876,12 @@ module sorong_dmap_tb;
     frames_only_b = 0;
     frames_both = 0;
     apb_busy = 1'b0;
+    ready_waiting = 1'b0;
+    ready_preset_seen = 1'b1;
+    ready_rst_prev = 1'b0;
+    ready_release_ns = -1.0;
+    ready_worst_ns = 0.0;
+    ready_resets = 0;
     manual_drive = 1'b0;
     manual_sym_offer = 1'b0;
     manual_sym_taken = -1;
