@@ -281,7 +281,7 @@ section 8.2).
 At power-up, assert both and release ``rst_n`` only after ``presetn`` has
 been low for its minimum time. ``sym_ready``, ``pri_ready`` and ``ext_valid``
 fall at the third rising edge of ``clk`` with ``rst_n`` low and rise no
-earlier than the third with it high. After a ``clk`` reset, ``sym_ready``
+earlier than just after the fourth with it high. After a ``clk`` reset, ``sym_ready``
 stays low until the next settings transfer from the APB side has arrived.
 ``apb_pready`` is low from the second rising edge of ``pclk`` with
 ``presetn`` low until the third with it high. Either reset can be asserted

@@ -201,7 +201,9 @@ undefined.
 With ``sym_valid`` and ``ext_ready`` held high and priors returned within the
 round trip R_max of specification section 5.5, the block accepts one symbol
 beat and emits one extrinsic beat every cycle. It then completes four symbols
-a cycle in both passes: 4,000 symbols per 1,000 cycles.
+a cycle in both passes: 4,000 symbols per 1,000 cycles. After ``ext_ready`` has
+been low, the stream can leave one empty cycle before it runs at one beat a
+cycle again.
 
 3. Registers
 ------------
@@ -209,6 +211,7 @@ a cycle in both passes: 4,000 symbols per 1,000 cycles.
 Addresses are byte addresses. An access to any other address, or with
 ``apb_paddr[1:0]`` not zero, completes with ``apb_pslverr`` high, reads 0 and
 writes nothing. Writes to read-only registers are ignored without an error.
+Bits not listed read 0.
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +230,7 @@ writes nothing. Writes to read-only registers are ignored without an error.
      - FRAME_CFG
      - RW
      - 0x00001F10
-     - [7:0] NOISE_GAIN (G), [12:8] CLIP (K); other bits read 0
+     - [7:0] NOISE_GAIN (G), [12:8] CLIP (K)
    * - 0x008
      - STATUS
      - RW1C
@@ -245,7 +248,7 @@ writes nothing. Writes to read-only registers are ignored without an error.
 1. A write to FRAME_CFG while a settings transfer is under way changes only
    the register. The held register keeps the older value, and the next
    transfer carries the new one. APPLIED is 0 from the write until that
-   transfer completes.
+   transfer completes (specification, section 7.2).
 2. A write of 1 to a STATUS bit in the same cycle as the status transfer sets
    it leaves the bit set. No event is lost.
 3. A frame's first symbol beat accepted in the same cycle as a settings
@@ -343,7 +346,9 @@ partition has no backpressure.
 
 1. ``pri_valid`` for list address a comes at least 8 cycles after the
    ``sym_valid`` that wrote a, and the next ``sym_valid`` to a comes after that
-   ``pri_valid``.
+   ``pri_valid``. A row may be written again before it is read, and read more
+   than once. A read returns the last write issued at least 8 cycles before
+   it.
 2. ``dmap_part`` ignores ``sym_valid`` and ``pri_valid`` up to and including
    the first cycle in which ``rst_n`` is high at its port.
 3. While ``ext_valid`` is low, ``ext_pass`` is 0 and ``ext_data`` is
@@ -352,7 +357,8 @@ partition has no backpressure.
    ``clk`` after the first one at which ``rst_n`` is low, all work in flight is
    dropped, including work whose valid was sampled at that first edge.
    ``ext_valid`` is low from that edge until work issued after the reset comes
-   out.
+   out; an output shown before that edge is valid. After a reset, the slot
+   rule applies only to valids sampled after it.
 
 In the top level, partition p gets symbols 8s + 4l + p of row s, lane l, and
 its ``ext_data`` lane l fills ``ext_data`` symbol q = 4l + p of the beat.

@@ -480,7 +480,11 @@ handshake continuously: whenever it is idle it loads FRAME_CFG into a held
 register, raises the request, waits for the acknowledge, drops the request and
 waits for the acknowledge to fall. The ``clk`` side captures the held register
 when the synchronized request rises and then raises the acknowledge. The held
-register does not change while the request is high.
+register does not change while the request is high. A transfer has completed
+when the ``pclk`` side sees the acknowledge that the ``clk`` side raised for its
+request. The acknowledge falls only after the request has fallen, in a reset
+too: during a ``clk`` reset the ``clk`` side captures nothing, and its
+acknowledge follows the synchronized request down but does not rise.
 
 CFG_STATE.APPLIED is 1 when a transfer that began after the last write to
 FRAME_CFG has completed. After a ``pclk`` reset, APPLIED reads 0 until a
@@ -494,7 +498,11 @@ Framing errors cross from ``clk`` to ``pclk`` by the same scheme. The ``clk``
 side collects error events in pending bits. When idle and a pending bit is
 set, it moves the pending bits into a held register, clears them and raises
 the request. The ``pclk`` side ORs the held register into STATUS when the
-synchronized request rises. No event is lost.
+synchronized request rises. The held register does not change while the
+request is high. After a ``clk`` reset the ``clk`` side loads nothing for 40
+cycles, so that the ``pclk`` side has seen the request fall and dropped its
+acknowledge before the next request. No event is lost. An event is in STATUS
+at most 10 ``pclk`` cycles after the beat that raised it.
 
 7.4 Crossings
 ~~~~~~~~~~~~~
@@ -518,7 +526,7 @@ path crosses.
      - 1.0 ns
      - 10 ns
    * - ``pclk``
-     - 10 ns, asynchronous to ``clk``
+     - 10 ns within 0.5%, any phase and drift to ``clk``
      - 10 ns
 
 8.2 Resets
@@ -527,7 +535,8 @@ path crosses.
 ``rst_n`` (``clk`` domain) and ``presetn`` (``pclk`` domain) are active low and
 may be asserted at any time. Each passes a two-flop synchronizer in
 ``dmap_reset``. Every control register (valid bits, counters, pointers, state)
-has a synchronous reset from the synchronized reset. Data registers have no
+has a synchronous reset from the synchronized reset, except the settings
+acknowledge, which follows section 7.2 in a reset. Data registers have no
 reset. The partitions get ``rst_n`` from the top's reset pipeline, one
 register after the synchronizer, and register it again at their boundary.
 
@@ -539,12 +548,13 @@ No port transfers while the logic behind it is in reset. The resets are
 sampled through the synchronizers, with no asynchronous path, so the ports
 follow them a few edges late. ``sym_ready``, ``pri_ready`` and ``ext_valid``
 are low from the third rising edge of ``clk`` at which ``rst_n`` is low until
-the third rising edge at which it is high: two synchronizer flops and the
-reset pipeline register. ``sym_ready`` then stays low until a settings transfer
-has arrived (section 8.3). ``apb_pready`` is low from the second rising edge of
-``pclk`` at which ``presetn`` is low until the third rising edge at which it is
-high. A transfer at an earlier edge belongs to the traffic that the reset
-clears.
+the fourth rising edge at which it is high: two synchronizer flops, the reset
+pipeline register and the ready register. ``sym_ready`` then stays low until a
+settings transfer has arrived (section 8.3). ``apb_pready`` is low from the
+second rising edge of ``pclk`` at which ``presetn`` is low until the third
+rising edge at which it is high. A signal that changes at an edge takes its
+new value just after it, so a transfer at the third edge with ``rst_n`` low,
+or at an earlier one, belongs to the traffic that the reset clears.
 
 8.3 One reset alone
 ~~~~~~~~~~~~~~~~~~~
@@ -553,8 +563,9 @@ A reset of ``clk`` alone clears every frame in flight, the ring, the FIFO, the
 settings copy in the ``clk`` domain and the pending status. The ``pclk``
 registers keep their values. ``sym_ready`` stays low after the reset until the
 next settings transfer has arrived, so the first frame after the reset uses the
-programmed FRAME_CFG. A transfer interrupted by the reset completes or
-restarts by the handshake's own rules.
+programmed FRAME_CFG. ``sym_ready`` rises at most 10 ``pclk`` cycles after
+``rst_n`` is released while ``presetn`` is high. A transfer interrupted by the
+reset completes or restarts by the handshake's own rules.
 
 When both resets are asserted from an unknown state (power-up), ``rst_n`` must
 be released only after ``presetn`` has been low for its minimum length. A
@@ -566,7 +577,11 @@ A reset of ``pclk`` alone returns the registers to their reset values and
 clears STATUS. The continuous handshake then carries the reset values of
 FRAME_CFG into the ``clk`` domain, so frames accepted after that use them, and
 APB reads agree with the block. Frames already accepted keep their captured
-settings. Traffic on ``sym``, ``pri`` and ``ext`` continues.
+settings. Frames accepted after a ``pclk`` reset and before APPLIED reads 1 can
+use the setting of a transfer under way at the reset, including a write that
+the reset cleared. An event whose transfer is under way when ``presetn`` falls
+can still reach STATUS after the reset. Traffic on ``sym``, ``pri`` and ``ext``
+continues.
 
 8.4 Modes
 ~~~~~~~~~
