@@ -82,6 +82,11 @@ module sorong_dmap_tb;
   localparam int STATUS_EVENT_EDGES = 20;
   localparam int STATUS_RESET_FIRST_OFFSET = 8;
   localparam int STATUS_RESET_OFFSETS = 10;
+  // The sweep runs pclk 0.5% slow, the tolerance of section 8.1, so that its
+  // phase to clk drifts by 0.05 ns a cycle, through every phase rather than
+  // the ten that a period of exactly 10 clk cycles gives
+  localparam real PCLK_DRIFT_PERIOD_NS = 10.05;
+  localparam int STATUS_PHASE_CYCLES = 10;
   localparam int MANUAL_WAIT_CYCLES = 2000;
   // The settings storms: 40 writes before any clk reset since power-up and
   // 40 after storms of two to six minimum-length clk resets, 1 to 30 cycles
@@ -244,6 +249,9 @@ module sorong_dmap_tb;
   int frames_only_b;
   int frames_both;
 
+  // Half period of pclk, which a test may stretch within its tolerance
+  real pclk_half_ns;
+
   // Single beats that a test drives outside the streams (manual_drive)
   bit manual_drive;
   bit manual_sym_offer;
@@ -308,7 +316,8 @@ module sorong_dmap_tb;
   initial begin
     pclk = 1'b0;
     #(PCLK_PHASE_NS);
-    forever #(PCLK_PERIOD_NS / 2.0) pclk = ~pclk;
+    pclk_half_ns = PCLK_PERIOD_NS / 2.0;
+    forever #(pclk_half_ns) pclk = ~pclk;
   end
 
   // Drivers, decoder model and checker (clk)
@@ -1612,11 +1621,16 @@ module sorong_dmap_tb;
     manual_pri_edge = -1;
     manual_sym_offer = 1'b0;
     manual_drive = 1'b1;
+    pclk_half_ns = PCLK_DRIFT_PERIOD_NS / 2.0;
     $display("cycle %0d: status sweep, rst_n at %0d offsets after a SYM_FRAMING beat, PRI_FRAMING at edges %0d to %0d after the release",
              cycle, STATUS_RESET_OFFSETS, PRI_FIRST_EDGE, PRI_FIRST_EDGE + STATUS_EVENT_EDGES - 1);
     for (int offset = STATUS_RESET_FIRST_OFFSET; offset < STATUS_RESET_FIRST_OFFSET + STATUS_RESET_OFFSETS; offset++) begin
       for (int edge_index = PRI_FIRST_EDGE; edge_index < PRI_FIRST_EDGE + STATUS_EVENT_EDGES; edge_index++) begin
         apb_write(ADDR_STATUS, 32'h3, 1'b0);
+
+        // A random start within one pclk period, so that each case meets
+        // pclk at its own phase, which the drift then moves further
+        wait_cycles(int'(draw() % STATUS_PHASE_CYCLES));
 
         // First event: a symbol beat, once the settings have arrived after the last reset
         manual_sym_taken = -1;
@@ -1671,6 +1685,7 @@ module sorong_dmap_tb;
       end
     end
     manual_drive = 1'b0;
+    pclk_half_ns = PCLK_PERIOD_NS / 2.0;
     $display("cycle %0d: status sweep done: %0d cases, PRI_FRAMING read within %0d pclk cycles of its beat, SYM_FRAMING also in %0d",
              cycle, STATUS_RESET_OFFSETS * STATUS_EVENT_EDGES, worst_latency_pclk, sym_seen);
   endtask
