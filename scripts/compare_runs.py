@@ -116,6 +116,14 @@ def is_stage_folder(path):
     return "stage.log" in names or any(name.endswith(".odb") for name in names)
 
 
+def is_under(relative, under):
+    """True when a stage's relative path lies at or under one of the folders
+    in under, or when under is empty."""
+    if not under:
+        return True
+    return any(relative == top or relative.startswith(top.rstrip("/") + "/") for top in under)
+
+
 def stage_folders(root, under=()):
     """Stage folders under root, by path relative to it ('.' for root); with
     under, only those at or under one of its relative folders."""
@@ -125,8 +133,7 @@ def stage_folders(root, under=()):
         if not is_stage_folder(folder):
             continue
         relative = os.path.relpath(folder, root)
-        if under and not any(relative == top or relative.startswith(top.rstrip("/") + "/")
-                             for top in under):
+        if not is_under(relative, under):
             continue
         stages[relative] = folder
     return stages
@@ -354,6 +361,8 @@ def manifest_mode(args, work):
         except (OSError, ValueError) as error:
             print(f"compare_runs: FAIL, {error}", file=sys.stderr)
             return 2
+        # The manifest's stages outside --under are not compared either
+        manifest = {stage: files for stage, files in manifest.items() if is_under(stage, args.under)}
     stages = stage_folders(build, args.under)
     if not stages:
         print(f"compare_runs: FAIL, no stage folder in {build}", file=sys.stderr)

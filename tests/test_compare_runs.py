@@ -62,6 +62,11 @@ def main():
         code, output = run(["--manifest", manifest, BAD])
         if code != 1 or "differs  place: slack.rpt differs" not in output:
             failures.append(f"the bad run did not differ from the manifest (exit {code})")
+        # --under limits the manifest's side too: the bad run's cts stage
+        # alone compares equal with the whole run's manifest
+        code, output = run(["--manifest", manifest, BAD, "--under", "cts"])
+        if code != 0 or "equal    cts" not in output or "place" in output:
+            failures.append(f"--under cts against the whole manifest did not compare cts alone (exit {code})")
         # A manifest of the place stage alone holds no other stage
         place_only = os.path.join(work, "place_only.tsv")
         code, output = run(["--write-manifest", place_only, REFERENCE, "--under", "place"])
