@@ -403,3 +403,25 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
        clk flop in a margin cluster.
      - the spare map check (``make handoff``, ``make ci`` cases); flat skew
      - closed: nine margin clusters hold combinational spares and a tie cell; the spare map check's cases fail a ``clk`` flop in a margin cluster and a wrong clock column (``make ci``); on run V's final databases the spare map checks pass (``make handoff``: margin farthest design cell 17.01 um from a cluster, 81 margin spares, ``check_spare_map: PASS`` at both levels) and flat skew reads 64.7 ps at SS and 52.6 ps at FF
+   * - DR-36
+     - A reset of ``clk`` alone, at its minimum length, drops the status
+       request while the ``pclk`` synchronizer still shows it, or drops the
+       settings acknowledge while the request is high. The two sides of a
+       handshake then answer each other's earlier phases: a framing event
+       after the reset is lost, and APPLIED rises on the acknowledge of an
+       earlier request.
+     - high
+     - The settings acknowledge falls only with its request in a ``clk``
+       reset, and the first status load waits 40 cycles after a ``clk``
+       reset (specification, sections 7.2 and 7.3).
+     - bench ``framing`` (200 cases: a reset at 10 offsets after a status
+       transfer began, an event at each of the first 20 edges at which a
+       prior beat can transfer, pclk 0.5% slow); bench ``apb`` (40 writes
+       before and 40 after storms of ``clk`` resets, CFG_STATE read in every
+       access); sign-off bench, gate simulation and mutants
+     - closed: both bench runs fail on the RTL before the change
+       (``framing`` 12 of 200 events lost, ``apb`` 11 writes with APPLIED at
+       W + 3 or W + 4) and pass on it; in run W (3dc3cdb) the top's
+       sign-off passes with ``--release`` (bench 16 of 16, gate simulation
+       24 of 24, crossings 7 of 7) on the new layout, and the partition's
+       with it

@@ -381,6 +381,26 @@ slow corner, hold the worst hold slack at the fast corner.
      - 0 at global route; 48 tracks on M6 in the ECO's incremental global route, cleared by its detailed route
      - 0
      - 7,566.3
+   * - release 1.3 run of record (W)
+     - cfadfb5 (partition inputs as at 3dc3cdb)
+     - dmap_part
+     - SIGNOFF PASS with ``--release`` (29 checks); 18 of 19 stage folders equal to run V's digests (``runs/release_1_3.rst``)
+     - +49.3
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 3,535.1
+   * - release 1.3 run of record (W)
+     - 3dc3cdb
+     - sorong_dmap
+     - SIGNOFF PASS with ``--release`` (30 checks); make measure, flat and scan-sim pass; 4 h 39 min 3 s in three make commands, each exit 0 (``runs/release_1_3.rst``)
+     - +14.1
+     - 0
+     - +10.8
+     - 0 at global route; 84 tracks on M6 in the ECO's incremental global route, cleared by its detailed route
+     - 0
+     - 7,568.3
 Records: "Partition trial placement", "Top level trial placement", "Settings
 table lost under Yosys's reading", "Partition routed and signed off but for
 one item", "Top level: first route and sign-off", "Top level: IR drop, clock
@@ -392,4 +412,4 @@ an empty build", "One sign-off run from an empty build folder: ff1adf2",
 "Flat skew at SS: why tap part3 arrives last", "Release 1.1: trials of each
 change on the run of ff1adf2", "Release 1.1 flow: first runs from an empty
 build", "Release 1.1: the run of record", "Partition clock tree: why the
-slow view reaches 205 ps", "Partition clock tree: wide leaves split", "Partition supply pins where the top's current enters", "Tap balance after signal routing: the trunk's neighbours", "Port gap allowances, output slews, margin spares and repair margins", "Release run time: one sign-off per level, the repeater stage's route, the partition's setup fall", "Release 1.2 flow: the first trial (run T)", "Release 1.2: the run of record (run V)".
+slow view reaches 205 ps", "Partition clock tree: wide leaves split", "Partition supply pins where the top's current enters", "Tap balance after signal routing: the trunk's neighbours", "Port gap allowances, output slews, margin spares and repair margins", "Release run time: one sign-off per level, the repeater stage's route, the partition's setup fall", "Release 1.2 flow: the first trial (run T)", "Release 1.2: the run of record (run V)", "Release 1.3: the run of record (run W)".

@@ -8,191 +8,200 @@ prior buffer of eight SRAMs, scheduler, egress FIFO, APB registers) and four
 instances of the hardened partition `dmap_part`, each with two lanes and two
 list SRAMs. It is built on ASAP7 for 1.0 GHz at the slow corner.
 
-![Routed top of release 1.2 (run V): four partitions (west), eight prior-bank SRAMs and the top region (east)](runs/sorong_dmap_layout.png)
+![Routed top of release 1.3 (run W): four partitions (west), eight prior-bank SRAMs and the top region (east)](runs/sorong_dmap_layout.png)
 
 ## Status
 
-Release 1.2 is commit c7cbe82 (`doc/release_1.2.rst`); the commits after
-it add its records and documents, a manifest mode and a folder filter in
-`scripts/compare_runs.py` and the report `scripts/port_slew_report.tcl`,
-none of them an input of a stage. Releases 1.1 (commit 2e96a42,
-`doc/release_1.1.rst`) and 1.0 (commit 4fb0f59, `doc/release_1.0.rst`)
-stay as they were. Every figure below comes from run V
-(`runs/release_1_2.rst`): one uninterrupted `make -k -j2 signoff` at 8
-threads a stage from an empty `build/` in a fresh clone of c7cbe82 beside
-the locked limits, from 00:55 to 05:37 UTC on 2026-12-28
-(4 h 41 min 54 s), exit 0, with nothing else running beside it. An
-earlier start of the same run (run U, from 22:36 UTC on 2026-12-27) was
-cut when its machine was shut down, and its build was lost with the
-machine; run V started again from an empty build.
+Release 1.3 is commit 3dc3cdb (`doc/release_1.3.rst`); the commits after
+it change `scripts/compare_runs.py` and its test and add records and
+documents, none of them a stage input. Releases 1.2 (commit c7cbe82,
+`doc/release_1.2.rst`), 1.1 (2e96a42) and 1.0 (4fb0f59) stay as they were.
+Every figure below comes from run W (`runs/release_1_3.rst`): both levels
+laid out from an empty `build/` in a fresh clone at 8 threads a stage, on
+2026-12-28 from 18:06:52 to 22:45:55 UTC (4 h 39 min 3 s), in three make
+commands, each with exit 0: `make -k part-views` at cfadfb5 (the
+partition, whose inputs are the same at 3dc3cdb), `make top-synth` at
+15f9d0e beside it (inputs the same at 3dc3cdb), and one
+`make -k -j2 signoff` at 3dc3cdb, which found those stages up to date and
+ran the rest with nothing else beside it.
 
 1. `dmap_part`: **SIGNOFF PASS** with `--release` (29 checks), setup
-   +49.3 ps at SS and hold +2.7 ps at FF.
+   +49.3 ps at SS and hold +2.7 ps at FF; its layout and every sign-off
+   figure equal run V's.
 2. `sorong_dmap`: **SIGNOFF PASS** with `--release` (30 checks), setup
-   +14.5 ps at SS and hold +7.2 ps at FF. Its `ir` item passes with the
-   four partitions loaded (0.036278 W each in the command's own
-   `ir/VDD.tcl` and `ir/VSS.tcl`): 1.1167% (VDD) and 1.1684% (VSS)
-   against 1.5%, worst at SRAMs of the top region.
+   +14.1 ps at SS and hold +10.8 ps at FF. Its `ir` item passes with the
+   four partitions loaded: 1.1174% (VDD) and 1.1646% (VSS) against 1.5%,
+   worst at prior-bank SRAMs.
 3. `make measure`, `make flat` and `make scan-sim` pass in the same run:
-   IR budget per rail with the command's figure (1.501% / 1.596% against
-   2.5%); clock budgets; a V5 via on every partition supply pin piece;
-   port gap within 13 / 15 ps at SS and FF; flat setup +24.3 ps and hold
-   +2.7 ps in both modes; flat insertion / skew of `clk` 496.8 / 64.7 ps
-   at SS and 342.4 / 52.6 ps at FF; manufacturability 0 / 0 / 0 at both
+   IR budget per rail 1.502% / 1.593% against 2.5%; clock budgets; a V5
+   via on every partition supply pin piece; port gap -6.859 ps at SS and
+   +8.711 ps at FF (allowances 13 / 15 ps); flat setup +21.7 ps and hold
+   +2.7 ps in both modes; flat insertion / skew of `clk` 494.5 / 60.8 ps
+   at SS and 334.6 / 48.0 ps at FF; manufacturability 0 / 0 / 0 at both
    levels; scan flush and capture at both levels.
-4. `make handoff` in run V's clone: exit 0, 05:37:32 to 05:54:32 UTC (17 min): abstract pins 0 misses at both levels, 480 model figures within 5.0 ps of flat timing, both spare map checks PASS.
+4. `make handoff` in run W's clone: exit 0, 22:46:15 to 23:04:31 UTC:
+   abstract pins 0 misses at both levels, 480 model figures within 5.0 ps
+   of flat timing, both spare map checks PASS.
 
 Both levels pass the project's sign-off with the release bars: the block
 is **signed off**.
 
-What changed in release 1.2 (`doc/release_1.2.rst` gives the causes and
-the trials):
+What changed in release 1.3 (`doc/release_1.3.rst` gives the cause and
+the tests):
 
-1. The partition's supply pins are written as one M5 piece per crossing
-   span of the top's M6 straps, 340 per rail (specification, section 9.5);
-   `scripts/check_supply_vias.py` holds every piece of every instance to a
-   V5 via.
-2. The partition's tree: clusters of 22, wide leaves split by the tree
-   stage, which stops on a register on a branch net or a leaf still wide.
-3. Routing blockages on the tracks beside every top trunk wire on M6 and
-   M7, and a second tap balance after the trunk repasses.
-4. Port gap allowances of 13 ps (input setup) and 15 ps (input hold)
-   (specification, section 8.5); a 320 ps slew limit on every output
-   port of both levels; nine margin spare clusters; the spare map records
-   each spare flop's clock; top repair margins of 10 ps (placement) and
-   20 ps / 12 ps (ECO setup / hold).
-5. `make signoff` runs each level's sign-off once, with `--release`; the
-   repeater stage routes only the nets it splits, with the full route as
-   fallback; the thread count is held at 8 against make's command line.
+1. A reset of `clk` alone keeps both clock-crossing handshakes of
+   `dmap_apb` in step (specification, sections 7.2, 7.3 and 8.3): the
+   settings acknowledge falls in such a reset only with its request, and
+   the first status load after it waits 40 `clk` cycles. In release 1.2 a
+   framing event after a minimum-length `clk` reset could be lost, and
+   APPLIED could rise on the acknowledge of an earlier request.
+2. The bench's `framing` and `apb` runs sweep `clk` resets across both
+   handshakes; both fail on the RTL of release 1.2. Every run checks that
+   `sym_ready` rises within 10 `pclk` cycles of a `clk` reset's release.
+3. The specification, interface description and integration notes state
+   the handshake rules in a reset and the bounds of both crossings.
 
 ## Targets
 
-Every target of the requirements, with run V's figure. The spare cell
-figures come from `make handoff` in run V's clone after the run.
+Every target of the requirements, with run W's figure. The spare cell
+figures come from `make handoff` in run W's clone after the run.
 
-| target | limit | measured | source in run V |
+| target | limit | measured | source in run W |
 |---|---|---|---|
 | top verdict | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 30 checks | top sign-off |
 | partition verdict | SIGNOFF PASS | **SIGNOFF PASS** with `--release`, 29 checks | partition sign-off |
 | clocks | `clk` 1.0 GHz at SS; `pclk` 100 MHz; scan shift 100 MHz | timed at 1.000 and 10.000 ns; shift mode at 10 ns | both sign-offs |
-| top setup (SS) / hold (FF), both modes | at least 0 (aims +10 / +5 ps, specification, section 9.9) | +14.5 ps / +7.2 ps | top sign-off |
+| top setup (SS) / hold (FF), both modes | at least 0 (aims +10 / +5 ps, specification, section 9.9) | +14.1 ps / +10.8 ps | top sign-off |
 | partition setup (SS) / hold (FF) | at least 0 | +49.3 ps / +2.7 ps | partition sign-off |
-| flat setup (SS) / hold (FF), both modes | at least 0 | +24.3 ps / +2.7 ps | `make flat` |
-| flat insertion / skew of `clk` | 595 ps / 100 ps | SS 496.8 ps / 64.7 ps; FF 342.4 ps / 52.6 ps | `make flat` |
-| port reference gap | within 13 ps (input setup) / 15 ps (input hold), specification, section 8.5 | SS -8.691 ps, FF +7.195 ps | `make flat` |
-| clock budgets by branch | 360 / 250 / 310 / 200 ps | taps 321.8 to 329.8; root 237.2; tree 222.8 to 281.6; partition tree 148.7 to 186.6 | `make measure` |
+| flat setup (SS) / hold (FF), both modes | at least 0 | +21.7 ps / +2.7 ps | `make flat` |
+| flat insertion / skew of `clk` | 595 ps / 100 ps | SS 494.5 ps / 60.8 ps; FF 334.6 ps / 48.0 ps | `make flat` |
+| port reference gap | within 13 ps (input setup) / 15 ps (input hold), specification, section 8.5 | SS -6.859 ps, FF +8.711 ps | `make flat` |
+| clock budgets by branch | 360 / 250 / 310 / 200 ps | taps 317.5 to 327.3; root 233.8; tree 226.2 to 273.9; partition tree 148.7 to 186.6 | `make measure` |
 | throughput, symbols per 1,000 cycles | at least 4,000 | 4,000 | top sign-off, bench `workload` |
 | feedback visit, partition port to port | at most 11 cycles | 10 | partition sign-off |
 | lanes per partition | 1 to 2 | 2 | RTL |
-| cells per partition / top | about 25,000 / 14,000 (estimate) | 24,634 / 43,590 placed (23,471 / 36,267 synthesized) | `make measure`; both sign-offs |
-| block cells and SRAM macros as placed | about 114,000 and 16 | 142,126 cells (1,317 spares among them) and 16 SRAMs (4 x 2 + 8) | `make measure` |
+| cells per partition / top | about 25,000 / 14,000 (estimate) | 24,634 / 43,612 placed (23,471 / 36,284 synthesized) | `make measure`; both sign-offs |
+| block cells and SRAM macros as placed | about 114,000 and 16 | 142,148 cells (1,317 spares among them) and 16 SRAMs (4 x 2 + 8) | `make measure` |
 | partition starting utilization | 53% (53.0 +/- 0.5%) | 53.06%; 53.42% with spares | `make measure` |
-| SLVT share | at most 32% | partition 0.00%, top 2.42%, block 0.74% | `make measure` |
+| SLVT share | at most 32% | partition 0.00%, top 2.40%, block 0.74% | `make measure` |
 | static IR drop, partition | 1.0% (its share) | 0.384% (VDD) / 0.428% (VSS) over 340 pin pieces a rail | partition sign-off |
-| static IR drop, top | 1.5% (its share) | 1.1167% / 1.1684% by the command with the four partitions loaded; 1.117% / 1.169% by `scripts/ir_spread.py` | top sign-off; `make measure` |
-| static IR drop per rail, block | 2.5% | 1.501% / 1.596% with the command's figure; 1.501% / 1.597% with the spread figure | `make measure` |
+| static IR drop, top | 1.5% (its share) | 1.1174% / 1.1646% by the command with the four partitions loaded; 1.117% / 1.165% by `scripts/ir_spread.py` | top sign-off; `make measure` |
+| static IR drop per rail, block | 2.5% | 1.502% / 1.593% with the command's figure and with the spread figure | `make measure` |
 | partition supply pin pieces on a V5 via | every piece | 2,720 of 2,720 (4 instances x 2 rails x 340) | `make measure` |
 | outline, top / partition | about 2:1, locked | 374.544 x 187.380 um (2.0:1) / 52.272 x 180.900 um | both sign-offs |
 | channels between partitions | at most 12 um | 10.800 um (three channels) | `make measure` |
 | routing layers | partition M1 to M5, top M1 to M7 | partition 0 nets above M5; top 0 nets above M7 | both sign-offs |
 | padding / trunk wires / trunk vias / reserved M7 shapes | 0 / 0 / 0 / 0 | 0 / 0 / 0 / - at the partition; 0 / 0 / 0 / 0 at the top | `make measure` |
 | spare cells, partition | 0.5 to 1% of the standard-cell area; every cell within about 25 um of a cluster | 180 cells in 18 clusters, 23.36 um2, 0.66%; farthest design cell 22.41 um (`make handoff`) | `make measure`; `make handoff` |
-| spare cells, top | 0.5 to 1%; top region and margins within about 25 um; channel clusters at most 25 um apart | 597 cells, 68.03 um2, 0.90%, in 42 top-region, 32 channel and 9 margin clusters; farthest top-region cell 22.76 um, farthest margin cell 17.01 um, largest channel gap 22.68 um (`make handoff`) | `make measure`; `make handoff` |
-| signal slew at SS / clock slew at TT | 320 ps / 60 ps | worst 294.2 ps (`u_part2/sym_data[24]`) / 57.3 ps; worst output port 96.3 ps (`ext_data[141]`; 395 output ports; partition 99.4 ps at `ext_data[20]`) | top sign-off; `scripts/port_slew_report.tcl` |
+| spare cells, top | 0.5 to 1%; top region and margins within about 25 um; channel clusters at most 25 um apart | 597 cells, 68.03 um2, 0.90%, in 42 top-region, 32 channel and 9 margin clusters; farthest top-region cell 22.84 um, farthest margin cell 16.39 um, largest channel gap 22.68 um (`make handoff`) | `make measure`; `make handoff` |
+| signal slew at SS / clock slew at TT | 320 ps / 60 ps | worst 247.1 ps (`u_prior_buf/wire12006/A`) / 41.8 ps; worst output port 93.4 ps (`ext_data[26]`; 395 output ports; partition 99.4 ps at `ext_data[20]`) | top sign-off; `scripts/port_slew_report.tcl` |
 | coverage, lines and branches | 90% each | 100% / 100% at both levels | both sign-offs |
 | mutants caught, all / control | 85% / 70% | partition 29 of 30 / 20 of 20; top 29 of 30 / 19 of 20 | both sign-offs |
-| power (TT, workload) | | partition 36.28 mW; top 223.72 mW | both sign-offs |
-| top hold buffers | under about 4,000 | 2,083 (1,781 tree, 146 global route, 156 ECO) | stage logs |
+| power (TT, workload) | | partition 36.28 mW; top 223.77 mW | both sign-offs |
+| top hold buffers | under about 4,000 | 2,153 (1,936 tree, 176 global route, 41 ECO) | stage logs |
 | router DRC / sign-off DRC and LVS | 0 / clean | 0 at every routing stage / clean at both levels | stage reports; both sign-offs |
-| scan flush / capture | pass | PASS / PASS at both levels (top 26,319 flops on 20 chains, 4 capture patterns; partition 3,781 flops on 4 chains) | `make scan-sim` |
-| stages repeat | equal outputs | not compared in release 1.2 (open item 1); 12 groups of run T's recorded figures equal in run V | `runs/release_1_2.rst` |
-| run time, release run | one `make -k signoff`, nothing beside it | 4 h 41 min 54 s at 8 threads a stage, exit 0 | run V |
+| scan flush / capture | pass | PASS / PASS at both levels (top 26,325 flops on 20 chains, 4 capture patterns; partition 3,781 flops on 4 chains) | `make scan-sim` |
+| stages repeat | equal outputs | partition: 18 of 19 stage folders equal to run V's digests, the synthesis console log differing; top: see open item 1 | `runs/release_1_3.rst` |
+| run time, release run | one `make -k signoff`, nothing beside it | 4 h 39 min 3 s at 8 threads a stage in three make commands (partition, top synthesis beside it, then `make -k -j2 signoff` alone, 3 h 31 min 47 s), exit 0 | run W |
 
 ## What is closed and what is open
 
-Closed in release 1.2 (run V unless named; each was open in release 1.1):
+Closed in release 1.3 (run W; open in release 1.2):
 
-1. The top's `ir` item with the four partitions loaded (0.036278 W each
-   in the command's own `ir/VDD.tcl`): 1.1167% (VDD) and 1.1684% (VSS) against 1.5%; the
-   cross-check `scripts/ir_spread.py` reads 1.117% and 1.169%. The partition
-   feeds each rail over 340 pin pieces, every one on a V5 via of the top's
-   grid (`scripts/check_supply_vias.py`: 2,720 pieces, 0 failures).
-2. The IR budget per rail with the command's figure: 1.501% (VDD) and 1.596% (VSS) against
-   2.5%.
+1. A reset of `clk` alone at its minimum length keeps both clock-crossing
+   handshakes in step (DR-36). The bench's `framing` sweep (200 cases,
+   `pclk` 0.5% slow, random start) reads every framing event in STATUS
+   within 9 `pclk` cycles of its beat; the `apb` run reads APPLIED = 0 in
+   every access up to W + 4 after 40 writes before and 40 after storms of
+   `clk` resets. Both fail on the RTL of release 1.2 (12 of 200 events
+   lost; 11 writes with APPLIED at W + 3 or W + 4). `sym_ready` rose at
+   most 57.0 ns after the release in 423 `clk` resets (limit 10 `pclk`
+   cycles). The top's sign-off on the new layout: bench 16 of 16, gate
+   simulation 24 of 24, crossings 7 of 7.
+2. The partition's stages repeat: run W's 19 partition stage folders,
+   built at cfadfb5, against run V's digests
+   (`runs/release_1_2_manifest.tsv`): 18 equal, and the synthesis folder
+   differs only in its console log (463 lines against 847), which the
+   stock flow writes longer under make's job server.
+
+Closed in release 1.2 (run V), and holding in run W:
+
+1. The top's `ir` item with the four partitions loaded: 1.1174% (VDD) and
+   1.1646% (VSS) against 1.5% in run W; every partition supply pin piece
+   on a V5 via (2,720 pieces, 0 failures).
+2. The IR budget per rail: 1.502% (VDD) and 1.593% (VSS) against 2.5%.
 3. The partition tree in the slow view: 148.7 to 186.6 ps against 200 ps;
-   register clock arrivals at SS spread 30.9 ps (registers, 202.1 to 233.0 ps; 31.3 ps with the two SRAM clock pins) (release 1.0: 28.8 ps;
-   1.1: 68.2 ps); no leaf over 30 um and no register on a branch net.
-4. The port reference gap: -8.691 ps at SS and +7.195 ps at FF, within the allowances of 13 ps
-   (input setup) and 15 ps (input hold) at SS and FF.
-5. Tap balance after signal routing: taps 321.8 to 329.8 ps (8.0 ps apart) at SS on the final
-   database (1.1: 24.6 ps); flat skew of `clk` 64.7 ps at SS and 52.6 ps at FF (1.0: 72.8 ps
-   at SS).
-6. Timing margins at the top: setup +14.5 ps at SS and hold
-   +7.2 ps at FF in its sign-off, against aims of +10 ps and +5 ps.
-7. Margin spares: nine margin clusters of combinational spares; the
-   farthest margin cell lies 17.01 um (`input8`) from a cluster (1.1: 77.46 um).
-8. Output slews: every output port of both levels carries the 320 ps
-   limit; the top's worst output port reads 96.3 ps (`ext_data[141]`; 395 output ports; partition 99.4 ps at `ext_data[20]`) at SS (1.1:
-   `apb_prdata[8]` 753.8 ps).
-9. One `--release` sign-off per level in `make signoff`; the repeater stage
-   routed only the nets it splits (2 nets in a window of 163.95 x 69.33 um, 505 s; the full-route fallback did not run).
-10. The partition's setup fall from +78.1 to +45.2 ps traced to its paths
-    (`runs/release_run_time.rst`).
+   no leaf over 30 um and no register on a branch net.
+4. The port reference gap: -6.859 ps at SS and +8.711 ps at FF, within the
+   allowances of 13 ps (input setup) and 15 ps (input hold).
+5. Tap balance after signal routing: taps 317.5 to 327.3 ps (9.8 ps apart)
+   at SS on the final database; flat skew of `clk` 60.8 ps at SS and
+   48.0 ps at FF.
+6. Timing margins at the top: setup +14.1 ps at SS and hold +10.8 ps at FF
+   in its sign-off, against aims of +10 ps and +5 ps.
+7. Margin spares: the farthest margin cell lies 16.39 um from a cluster.
+8. Output slews: the top's worst output port reads 93.4 ps at SS
+   (`ext_data[26]`), the partition's 99.4 ps (`ext_data[20]`).
+9. One `--release` sign-off per level in `make signoff`; the repeater
+   stage's restricted route (0 repeaters were needed in run W).
 
-Closed in release 1.1 (run S), and still holding in run V:
-
-1. Spare cells at both levels and in the channels (specification,
-   section 9.7), FIXED before placement, compared with their reference
-   after every stage, with a spare map per level whose check passes on
-   both final databases.
-2. A repeatable flow (specification, section 9.8): `flow/common/mirror.tcl`
-   replaces the installed `optimize_mirroring`, which lacks the upstream
-   fix.
-3. Partition views on the clock and input slews with a 320 ps input
-   limit, one corner a session.
-4. Manufacturability 0 / 0 / 0 at both levels and 0 shapes on reserved M7
-   tracks.
+Closed in release 1.1 (run S), and holding in run W: spare cells at both
+levels and in the channels with a spare map per level; a repeatable
+mirroring pass (`flow/common/mirror.tcl`); partition views on the clock
+and input slews, one corner a session, from an SDC without port drivers;
+manufacturability 0 / 0 / 0 at both levels and 0 shapes on reserved M7
+tracks.
 
 Open:
 
-1. The run of record's stages are not compared with a second run's. Run
-   T, the trial of the same flow files, was resumed across flow-file
-   changes and its build was lost with its machine, as was run U's.
-   Nothing may run beside the run of record, and a second run after it
-   (4 h 42 min) did not fit the session. The 12 groups of figures of run
-   T's record compared in `runs/release_1_2.rst` (sign-off figures of
-   both levels, taps at each balance, slacks and counts of the global
-   route, ECO and repeater stages, own checks) are equal in run V, and
-   `runs/release_1_2_manifest.tsv` holds the digests of every stage
-   output of run V (`scripts/compare_runs.py --write-manifest`), against
-   which the next run of c7cbe82 is compared with `--manifest`.
-2. The SRAMs have no layout in the kit; the GDS holds them as empty cells.
+1. The top's stages of run W are not yet compared with a second run:
+   the top's RTL changed, so run V's digests do not apply.
+   `runs/release_1_3_manifest.tsv` holds run W's stage digests of both
+   levels (`scripts/compare_runs.py --write-manifest`), against which the
+   next run of 3dc3cdb is compared with `--manifest`.
+2. Run W was three make commands, and the top's synthesis (88 s) ran
+   beside the partition's placement, where section 9.10 of the
+   specification asks for nothing beside the run of record. The run time
+   is therefore not that of one `make -k signoff` alone.
+3. The SRAMs have no layout in the kit; the GDS holds them as empty cells.
 
 Weaknesses found and not fixed:
 
 1. The ECO stage strips and routes again every signal net but the trunk
-   (42,578 nets, 2,761 s of run V's 4 h 42 min), since an
-   incremental route left markers it could not clear; it is the stage
-   that spends the most time on unchanged nets. Its incremental global
-   route ends with 48 tracks of overflow on M6 in the south margin, which
-   its detailed route clears.
+   (42,869 nets, 2,841 s of run W's 4 h 39 min), since an incremental
+   route left markers it could not clear; it is the stage that spends the
+   most time on unchanged nets. Its incremental global route ends with 84
+   tracks of overflow on M6 in the south margin (run V: 48), which its
+   detailed route clears.
 2. The partition's first trunk repass routes again two nets over the whole
-   die (467 s in run V).
+   die (467 s in run W).
 3. The repeater stage's full-route fallback has not run in any run of
    this flow; it is not exercised.
-4. Hold at FF is thin in the partition and in flat timing: +2.7 ps
-   in the partition's sign-off and +2.7 ps flat.
+4. Hold at FF is thin in the partition and in flat timing: +2.7 ps in the
+   partition's sign-off and +2.7 ps flat, on the same partition path.
 5. With the spares in, timing-driven global placement and `repair_design`
    in one partition session crashed with signal 11; global placement is a
    stage of its own.
 6. The top SDC derates only `fakeram_256x64` by 10%; flat timing adds it on
    the partitions' `fakeram_256x128` itself.
 7. The top's DRC deck runs on a sample of the die's windows, as sign-off
-   samples them.
+   samples them (145 of 722 in run W).
 8. A build folder does not outlive its machine; a run cut by a machine's
-   shutdown starts again from an empty build (run U).
+   shutdown starts again from an empty build.
+9. `scripts/compare_runs.py` compares console logs line for line and does
+   not leave out Yosys's time and memory lines (`Time spent`, `Elapsed
+   time`, `Logfile hash ... time`), so a synthesis log differs between
+   runs even where the netlists are equal.
+10. The status guard's 40 cycles rest on the bound in the RTL's comment
+    (three `pclk` periods and two `clk` cycles, 32.2 ns, not counting the
+    reset). The bench separates a guard of 8 cycles (4 of 200 events lost)
+    from 40 but not one of 16: a copy with 16 passed the bench, and an own
+    probe of `dmap_apb` alone in Icarus (60,000 cases, not kept in the
+    tree) lost none with 16. No mutant of the sign-off run's 50 lies in the
+    new logic; the hand-made copies of `runs/release_1_3.rst` stand in.
 
-Mutants that survive, with the reason no port test catches them:
+Mutants that survive, with the reason no port test catches them (the same
+two in run W's top sign-off, and one in the partition's):
 
 1. Top, `dmap_sched` table write enable inverted: it rewrites the entry of the
    frame the ingress waits for, whose previous frame has always finished by
@@ -231,13 +240,10 @@ what is missing.
 | `openroad scripts/clock_leaf_report.tcl` | leaf clusters, registers on branch nets and register clock arrivals of one database at one corner, with the flow's stage variables (see its header) |
 | `python3 tests/gen_vectors.py` | regenerates the test vectors |
 
-`.ci/run` (which runs `make ci`) passed from a clean clone of 216db74 with
-an empty HOME in 1,211 s (2026-12-28, after run V, beside its hand-off).
-The commits after it add `--under` to `scripts/compare_runs.py` with its
-test case (`tests/test_compare_runs.py` passed at that commit, run alone),
-the report `scripts/port_slew_report.tcl`, which CI does not run, and
-documents. CI runs the partition through placement and none of the top's
-stages.
+`.ci/run` (which runs `make ci`) passed from a fresh clone of ffbbb19 with
+an empty HOME in 1,237 s (2026-12-28, 22:46:15 to 23:06:52 UTC, after run
+W, beside its hand-off). The commits after it add records and documents.
+CI runs the partition through placement and none of the top's stages.
 
 Build results go to `build/`, which you should make a link to a local cache
 folder. A stage is redone when the content of its inputs changes.
@@ -248,6 +254,8 @@ folder. A stage is redone when the content of its inputs changes.
 - `doc/interface.rst`: ports, registers and transfer rules.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/integration.rst`: the block for the chip team, with its views.
+- `doc/release_1.3.rst`: release 1.3, what changed since 1.2 and why, its verdicts, figures before and after, and open items.
+- `runs/release_1_3.rst`: the run of record of release 1.3 (run W), with the bench's tests of the change, and `runs/release_1_3_manifest.tsv`, its stage digests (generated by `scripts/compare_runs.py --write-manifest`).
 - `doc/release_1.2.rst`: release 1.2, what changed since 1.1 and why, its verdicts, figures before and after, and open items.
 - `runs/release_1_2.rst`: the run of record of release 1.2 (run V), and `runs/release_1_2_manifest.tsv`, its stage digests (generated by `scripts/compare_runs.py --write-manifest`).
 - `runs/release_1_2_trial.rst`: the first trial of release 1.2's flow files (run T).
