@@ -87,6 +87,15 @@ module sorong_dmap_tb;
   // the ten that a period of exactly 10 clk cycles gives
   localparam real PCLK_DRIFT_PERIOD_NS = 10.05;
   localparam int STATUS_PHASE_CYCLES = 10;
+  // After a clk reset the clk side loads nothing for 40 cycles (section 7.3).
+  // A load raises the request; the pclk side's two-flop synchronizer passes
+  // it on its second rising edge at the earliest, and STATUS takes the held
+  // word on the edge after, so STATUS cannot show an event raised after the
+  // reset until 40 clk cycles and two pclk periods of at least 9.95 ns
+  // (section 8.1) after rst_n rises.
+  localparam int STATUS_GUARD_CYCLES = 40;
+  localparam real PCLK_MIN_PERIOD_NS = 9.95;
+  localparam int STATUS_SYNC_PCLK_PERIODS = 2;
   localparam int MANUAL_WAIT_CYCLES = 2000;
   // The settings storms: 40 writes before any clk reset since power-up and
   // 40 after storms of two to six minimum-length clk resets, 1 to 30 cycles
@@ -1609,12 +1618,17 @@ module sorong_dmap_tb;
     logic [31:0] value;
     int release_cycle_now;
     int event_time_ns;
+    real release_time_ns;
+    real earliest_ns;
+    real sample_time_ns;
+    real worst_early_margin_ns;
     int latency_pclk;
     int worst_latency_pclk;
     int sym_seen;
     int waited;
     bit found;
     worst_latency_pclk = 0;
+    worst_early_margin_ns = 1.0e9;
     sym_seen = 0;
     streams_on = 1'b0;
     eager = 1'b1;
@@ -1652,6 +1666,9 @@ module sorong_dmap_tb;
         #(period_ns * 0.3);
         rst_n = 1'b1;
         release_cycle_now = cycle;
+        release_time_ns = $realtime;
+        earliest_ns = release_time_ns + STATUS_GUARD_CYCLES * period_ns
+                    + STATUS_SYNC_PCLK_PERIODS * PCLK_MIN_PERIOD_NS;
 
         // Second event: a prior beat at edge `edge_index` after the release
         manual_pri_taken = -1;
@@ -1673,6 +1690,16 @@ module sorong_dmap_tb;
           end
           if (value[1] === 1'b1) begin
             found = 1'b1;
+            // apb_read returns on the falling edge after the completing
+            // rising edge; prdata was sampled just before that rising edge
+            sample_time_ns = $realtime - pclk_half_ns - APB_SAMPLE_LEAD_NS;
+            if (sample_time_ns - earliest_ns < worst_early_margin_ns) begin
+              worst_early_margin_ns = sample_time_ns - earliest_ns;
+            end
+            if (sample_time_ns < earliest_ns) begin
+              fail($sformatf("status sweep: PRI_FRAMING in STATUS %.1f ns after the clk reset's release, before the 40-cycle wait and the synchronizer allow (%.1f ns)",
+                             sample_time_ns - release_time_ns, earliest_ns - release_time_ns));
+            end
             latency_pclk = (int'($realtime) - event_time_ns + int'(PCLK_PERIOD_NS) - 1) / int'(PCLK_PERIOD_NS);
             if (latency_pclk > worst_latency_pclk) worst_latency_pclk = latency_pclk;
             if (value[0] === 1'b1) sym_seen++;
@@ -1688,6 +1715,8 @@ module sorong_dmap_tb;
     pclk_half_ns = PCLK_PERIOD_NS / 2.0;
     $display("cycle %0d: status sweep done: %0d cases, PRI_FRAMING read within %0d pclk cycles of its beat, SYM_FRAMING also in %0d",
              cycle, STATUS_RESET_OFFSETS * STATUS_EVENT_EDGES, worst_latency_pclk, sym_seen);
+    $display("cycle %0d: status sweep: PRI_FRAMING first read at least %.1f ns after the earliest time that the 40-cycle wait allows",
+             cycle, worst_early_margin_ns);
   endtask
 
   // A FRAME_CFG write, then CFG_STATE read in every access after it
