@@ -416,12 +416,14 @@ the plan added DR-7 to DR-9. State is as of the commit that the README names; ea
        reset (specification, sections 7.2 and 7.3).
      - bench ``framing`` (200 cases: a reset at 10 offsets after a status
        transfer began, an event at each of the first 20 edges at which a
-       prior beat can transfer, pclk 0.5% slow); bench ``apb`` (40 writes
+       prior beat can transfer, pclk 0.5% slow, no event in STATUS before
+       the 40-cycle wait allows); bench ``apb`` (40 writes
        before and 40 after storms of ``clk`` resets, CFG_STATE read in every
        access); sign-off bench, gate simulation and mutants
      - closed: both bench runs fail on the RTL before the change
        (``framing`` 12 of 200 events lost, ``apb`` 11 writes with APPLIED at
-       W + 3 or W + 4) and pass on it; in run W (3dc3cdb) the top's
-       sign-off passes with ``--release`` (bench 16 of 16, gate simulation
-       24 of 24, crossings 7 of 7) on the new layout, and the partition's
-       with it
+       W + 3 or W + 4) and pass on it; a copy with a 16-cycle guard fails
+       the earliest-read check of 0f073b8; on run W's layout the top's
+       sign-off passes with ``--release`` at 0f073b8 (run W2: bench 16 of
+       16, gate simulation 24 of 24, crossings 7 of 7), and the
+       partition's with it

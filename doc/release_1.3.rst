@@ -1,19 +1,23 @@
 Sorong-DMAP release 1.3
 =======================
 
-Release 1.3 is commit 3dc3cdb. The commits after it change
-``scripts/compare_runs.py`` and its test, add the run records and this
-document, and change no stage input. Run W (``runs/release_1_3.rst``) gave
-every figure below: the layout of both levels from an empty build folder
-at 8 threads a stage, on 2026-12-28 from 18:06:52 UTC to 22:45:55 UTC
-(4 h 39 min 3 s), every make command with exit 0. Releases 1.2 (commit
-c7cbe82, ``doc/release_1.2.rst``), 1.1 (2e96a42) and 1.0 (4fb0f59) stay as
-they were.
+Release 1.3 is commit 0f073b8. Its layout is run W's
+(``runs/release_1_3.rst``): both levels from an empty build folder at 8
+threads a stage, on 2026-12-28 from 18:06:52 UTC to 22:45:55 UTC
+(4 h 39 min 3 s), every make command with exit 0, at 3dc3cdb, whose stage
+inputs are those of 0f073b8. Run W signed both levels off at 3dc3cdb.
+0f073b8 then added a check to the bench (below), a sign-off input, so run
+W2 signed run W's layout off again at 0f073b8 with ``make -k -j2 signoff``
+on 2026-12-29 from 02:54:02 to 03:46:28 UTC, exit 0. The commits after
+0f073b8 add the records and this document. Releases 1.2 (commit c7cbe82,
+``doc/release_1.2.rst``), 1.1 (2e96a42) and 1.0 (4fb0f59) stay as they
+were.
 
 The block is **signed off**: both levels give SIGNOFF PASS with
-``--release`` in the run's own ``make signoff``, and every own check of
-``make measure``, ``make flat`` and ``make scan-sim`` passes in the same
-run. The open-items file is empty.
+``--release`` in run W2's ``make signoff`` at 0f073b8, and every own check
+of ``make measure``, ``make flat`` and ``make scan-sim`` passes in the same
+run. Every sign-off figure of run W2 equals run W's. The open-items file
+is empty.
 
 What changed since 1.2
 ----------------------
@@ -54,7 +58,14 @@ What changed since 1.2
    run checks that ``sym_ready`` rises within 10 ``pclk`` cycles of the
    release of a ``clk`` reset. Both new tests fail on the RTL of 1.2
    (``framing`` 12 of 200 events lost; ``apb`` 11 writes read APPLIED = 1
-   at W + 3 or W + 4) and pass on 1.3.
+   at W + 3 or W + 4) and pass on 1.3. At 0f073b8 the sweep also checks
+   the 40-cycle rule of section 7.3 at the port: the first read that shows
+   an event raised after the reset must sample STATUS at least 40 ``clk``
+   cycles and two ``pclk`` periods of 9.95 ns after ``rst_n`` rises. A copy
+   of the RTL with a 16-cycle guard lost no event and passed the bench of
+   3dc3cdb; it fails this check (20 early reads), as do copies with an
+   8-cycle guard and without one. The release RTL passes with 13.5 ns to
+   spare.
 3. The specification (sections 7.2, 7.3, 8.1, 8.2 and 8.3), the interface
    description (sections 2.4, 3, 3.1 and 4) and the integration notes
    state the handshake rules in a reset, the bound of the status crossing
@@ -63,8 +74,8 @@ What changed since 1.2
    of ``pclk`` (10 ns within 0.5%, any phase and drift) and the edge at
    which the ready outputs rise after a reset.
 4. ``scripts/compare_runs.py --under`` also limits a manifest's stages, so
-   that one level of a build compares with a whole run's manifest (after
-   3dc3cdb; no stage reads it).
+   that one level of a build compares with a whole run's manifest (no
+   stage reads it).
 
 The partition's RTL and flow files did not change; its stages repeat run
 V's (see below). The top's flow files did not change; its layout is new
@@ -74,22 +85,26 @@ Verdicts
 --------
 
 1. ``signoff run signoff/dmap_part.toml --release`` (``make signoff`` in
-   run W, 19:14:25 to 19:20:28 UTC): SIGNOFF PASS, 29 checks, every figure
-   equal to run V's.
+   run W2 at 0f073b8, 02:54:02 to 03:03:18 UTC): SIGNOFF PASS, 29 checks,
+   every figure equal to run W's (19:14:25 to 19:20:28 UTC at 3dc3cdb) and
+   to run V's.
 2. ``signoff run signoff/sorong_dmap.toml --release`` (``make signoff`` in
-   run W, 22:04:09 to 22:35:06 UTC): SIGNOFF PASS, 30 checks. Bench 16 of
+   run W2, 03:03:24 to 03:42:35 UTC): SIGNOFF PASS, 30 checks. Bench 16 of
    16, gate simulation 24 of 24, crossings 7 of 7, ``ir`` 1.1174% (VDD) and
-   1.1646% (VSS) against 1.5%.
-3. The project's own checks in run W: flat timing and flat clock PASS;
-   port reference gap PASS; manufacturability PASS at both levels;
-   utilization and SLVT share PASS; clock budgets PASS; supply vias PASS
-   (2,720 pieces, 0 failures); IR spread and IR budget PASS; scan flush and
-   capture PASS at both levels; hand-off checks PASS in ``make handoff``
-   after the run (abstract pins 0 misses at both levels; 480 model figures
-   within 5.0 ps of flat timing; both spare map checks).
-4. ``.ci/run`` in a fresh clone of ffbbb19 with an empty HOME: exit 0,
-   ``ci: all checks passed`` (22:46:15 to 23:06:52 UTC, beside the
-   hand-off).
+   1.1646% (VSS) against 1.5%. Every figure equals run W's (22:04:09 to
+   22:35:06 UTC at 3dc3cdb).
+3. The project's own checks in run W2, as in run W: flat timing and flat
+   clock PASS; port reference gap PASS; manufacturability PASS at both
+   levels; utilization and SLVT share PASS; clock budgets PASS; supply vias
+   PASS (2,720 pieces, 0 failures); IR spread and IR budget PASS; scan
+   flush and capture PASS at both levels. Their reports equal run W's but
+   for the digests of the sign-off reports that they name.
+4. Hand-off checks PASS in ``make handoff`` after run W (abstract pins 0
+   misses at both levels; 480 model figures within 5.0 ps of flat timing;
+   both spare map checks). ``make handoff`` at 0f073b8 after run W2
+   (03:55:49 to 03:56:12 UTC, exit 0) found every view up to date and
+   redid nothing.
+5. ``.ci/run`` in a fresh clone with an empty HOME: @@CI@@
 
 Figures before and after
 ------------------------
@@ -186,6 +201,22 @@ against 847), which the stock flow writes longer under make's job server.
 The longest stages are the top's ECO (2,841 s), its detailed route
 (2,530 s), its placement (1,502 s) and global route (802 s), and the
 partition's detailed route (1,719 s).
+
+Run W2 ran ``make -k -j2 signoff`` in run W's clone, checked out at
+0f073b8, on run W's build. A first start redid the top's scan and
+floorplan stages: the folder of links to the shared scripts
+(``build/sorong_dmap/common/links.stamp``) is made by the scripts' dates,
+and the clone was new, so make took every top stage as out of date. Their
+outputs came out byte for byte equal to run W's (``2_1_scan.odb`` and
+``2_2_floorplan.odb`` match the digests in the next stages' input
+stamps), and the start was stopped in the grid stage, which had written
+only an empty log. The dates of the clone's files were then set back to
+before run W (``touch``) and ``links.stamp`` to its date in run W, and the
+second start redid only the two sign-off runs and the own checks. The
+partition's sign-off folder of run W, which the first start had begun to
+overwrite, had been copied aside before; the figures of run W above come
+from that copy. Run W's grid stage log was lost to the first start; the
+manifest holds its digest.
 
 Open items
 ----------

@@ -7,8 +7,9 @@ Question
 Does the layout of the mended clock-crossing handshakes (``dmap_apb``),
 built from an empty ``build/``, pass sign-off with ``--release`` at both
 levels with every own check of ``make measure``, ``make flat`` and
-``make scan-sim``, and do the partition's stages, whose inputs did not
-change, repeat run V's (``runs/release_1_2.rst``)?
+``make scan-sim``; does it pass again once the bench checks the 40-cycle
+rule (run W2, at 0f073b8); and do the partition's stages, whose inputs did
+not change, repeat run V's (``runs/release_1_2.rst``)?
 
 Change under test
 -----------------
@@ -81,12 +82,58 @@ run-time model of the clock gate):
      - FAIL: 11 writes
      -
 
-A copy with a 16-cycle guard passes. An own probe of ``dmap_apb`` alone in
-Icarus (60,000 cases, ``pclk`` at 10.05 ns, random reset offsets and event
-times; not kept in the tree) lost 1,403 events with an 8-cycle guard and
-none with 16 or 40. With ``pclk`` at exactly 10 ``clk`` cycles and no
-random start, the first form of the ``framing`` sweep passed the 8-cycle
-copy; the drift and the random start were added for that reason.
+The figures of this table come from the bench of 3dc3cdb. On it a copy
+with a 16-cycle guard passed, since no event was lost. An own probe of
+``dmap_apb`` alone in Icarus (60,000 cases, ``pclk`` at 10.05 ns, random
+reset offsets and event times; not kept in the tree) lost 1,403 events
+with an 8-cycle guard and none with 16 or 40. With ``pclk`` at exactly 10
+``clk`` cycles and no random start, the first form of the ``framing``
+sweep passed the 8-cycle copy; the drift and the random start were added
+for that reason.
+
+Bench of 0f073b8: the earliest read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Section 7.3 of the specification says that the ``clk`` side loads nothing
+for 40 cycles after a ``clk`` reset. The surviving 16-cycle copy broke that
+rule without losing an event, so 0f073b8 adds a check to the ``framing``
+sweep: the first read that shows PRI_FRAMING must sample STATUS no earlier
+than 40 ``clk`` cycles and two ``pclk`` periods of 9.95 ns after ``rst_n``
+rises (59.9 ns at 1 ns), since STATUS takes the held word on the ``pclk``
+edge after the synchronizer passes the request. ``framing`` run of
+0f073b8's bench (Verilator 5.046; each failing run stops at the bench's
+limit of 20 errors):
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - reads before the earliest time
+     - events lost
+     - verdict
+   * - release 1.3
+     - 0 (smallest margin 13.5 ns)
+     - 0
+     - PASS
+   * - copy with a 16-cycle guard
+     - 20 (first at 57.0 ns after the release)
+     - 0
+     - FAIL
+   * - copy with an 8-cycle guard
+     - 19 (first at 22.4 ns)
+     - 1
+     - FAIL
+   * - copy without the guard
+     - 15
+     - 5
+     - FAIL
+   * - before the change (cfadfb5)
+     - 15
+     - 5
+     - FAIL
+
+All 12 bench runs pass on the release 1.3 RTL with 0f073b8's bench
+(walltime 0.06 to 0.87 s a run).
 
 ``signoff run signoff/sorong_dmap.toml --only lock,design,bench,coverage,mutants``
 at 47975f3 (before the drift): bench 16 of 16, coverage 3 of 3, mutants
@@ -300,3 +347,56 @@ Hand-off
 
 The partition's views are written one corner to a session and from an SDC
 that sets no port driver (``flow/common/views.tcl``), as before.
+
+``make handoff`` in the same clone at 0f073b8, after run W2 (2026-12-29,
+03:55:49 to 03:56:12 UTC, exit 0), found every view up to date and redid
+nothing: the views are made from the final databases, which run W2 did not
+change.
+
+Sign-off again at 0f073b8 (run W2)
+----------------------------------
+
+0f073b8 added the earliest-read check to the bench, an input of both
+sign-off runs. Run W2 ran ``make -k -j2 signoff`` in run W's clone, checked
+out at 0f073b8, on run W's build folder (2026-12-29, 02:54:02 to 03:46:28
+UTC, exit 0), beside the repeat run X (below). Before it, the sign-off,
+measure, flat and scan-sim folders of run W were copied aside.
+
+A first start at 02:49 redid the top's scan and floorplan stages, since
+the top's folder of links to the shared scripts
+(``build/sorong_dmap/common/links.stamp``) is made by the scripts' dates
+and the clone was new. Their outputs were byte for byte run W's (the
+SHA-256 of ``2_1_scan.odb`` and ``2_2_floorplan.odb`` equal those in the
+next stages' input stamps). The start was stopped in the grid stage,
+which had written only an empty ``stage.log`` over run W's (the grid's
+database kept run W's digest), and in the partition's sign-off, which had
+begun to empty its folder. The clone's tracked files were then dated
+2026-12-28 18:00 UTC and ``links.stamp`` 19:14:08 UTC, as in run W, and the
+second start redid only the two sign-off runs and the own checks::
+
+    stamp: build/signoff/sorong_dmap.stamp updated (78 files)
+    signoff: dmap_part --release exit 0: SIGNOFF PASS dmap_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff: sorong_dmap --release exit 0: SIGNOFF PASS sorong_dmap: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both ``figures:`` lines equal run W's. The top's bench::
+
+    PASS  bench        16 of 16 items passed, 149 s
+    cycle 32234: status sweep: PRI_FRAMING first read at least 13.5 ns after the earliest time that the 40-cycle wait allows
+
+The reports of ``make measure`` and ``make flat`` equal run W's but for
+the digests of the sign-off reports that ``ir_budget.rpt`` names; scan
+flush and capture pass at both levels. The sign-off's ``drc`` took 2,346 s
+beside run X (run W: 1,855 s alone).
+
+Stage digests
+-------------
+
+``runs/release_1_3_manifest.tsv`` holds the SHA-256 digests of run W's 44
+stage folders, written after the run and before run W2 with::
+
+    python3 scripts/compare_runs.py --write-manifest runs/release_1_3_manifest.tsv \
+        /work/rel13/build --own /work/rel13 --own /var/cache/sorong/s14/rel/build \
+        --under dmap_part --under sorong_dmap --jobs 2
+
+(02:29 to 02:43 UTC on 2026-12-29: ``wrote ..., 44 stages, 278 files``).
+

@@ -401,6 +401,16 @@ slow corner, hold the worst hold slack at the fast corner.
      - 0 at global route; 84 tracks on M6 in the ECO's incremental global route, cleared by its detailed route
      - 0
      - 7,568.3
+   * - release 1.3 sign-off again on run W's layout (W2)
+     - 0f073b8
+     - both levels
+     - SIGNOFF PASS with ``--release`` at both levels (29 and 30 checks), every figure equal to run W's; make measure, flat and scan-sim pass (``runs/release_1_3.rst``)
+     - +49.3 / +14.1
+     - 0
+     - +2.7 / +10.8
+     - as run W
+     - 0
+     - 3,535.1 / 7,568.3
 Records: "Partition trial placement", "Top level trial placement", "Settings
 table lost under Yosys's reading", "Partition routed and signed off but for
 one item", "Top level: first route and sign-off", "Top level: IR drop, clock

@@ -12,34 +12,37 @@ list SRAMs. It is built on ASAP7 for 1.0 GHz at the slow corner.
 
 ## Status
 
-Release 1.3 is commit 3dc3cdb (`doc/release_1.3.rst`); the commits after
-it change `scripts/compare_runs.py` and its test and add records and
-documents, none of them a stage input. Releases 1.2 (commit c7cbe82,
+Release 1.3 is commit 0f073b8 (`doc/release_1.3.rst`); the commits after
+it add records and documents. Releases 1.2 (commit c7cbe82,
 `doc/release_1.2.rst`), 1.1 (2e96a42) and 1.0 (4fb0f59) stay as they were.
-Every figure below comes from run W (`runs/release_1_3.rst`): both levels
-laid out from an empty `build/` in a fresh clone at 8 threads a stage, on
-2026-12-28 from 18:06:52 to 22:45:55 UTC (4 h 39 min 3 s), in three make
-commands, each with exit 0: `make -k part-views` at cfadfb5 (the
-partition, whose inputs are the same at 3dc3cdb), `make top-synth` at
-15f9d0e beside it (inputs the same at 3dc3cdb), and one
-`make -k -j2 signoff` at 3dc3cdb, which found those stages up to date and
-ran the rest with nothing else beside it.
+Every figure below comes from run W (`runs/release_1_3.rst`) and its
+sign-off again at 0f073b8 (run W2). Run W laid out both levels from an
+empty `build/` in a fresh clone at 8 threads a stage, on 2026-12-28 from
+18:06:52 to 22:45:55 UTC (4 h 39 min 3 s), in three make commands, each
+with exit 0: `make -k part-views` at cfadfb5 (the partition, whose inputs
+are the same at 0f073b8), `make top-synth` at 15f9d0e beside it (inputs
+the same), and one `make -k -j2 signoff` at 3dc3cdb, which found those
+stages up to date and ran the rest with nothing else beside it. Every
+stage input of 3dc3cdb is that of 0f073b8. 0f073b8 added a check to the
+bench, a sign-off input, and run W2 (`make -k -j2 signoff` on run W's
+build at 0f073b8, 2026-12-29 02:54:02 to 03:46:28 UTC, exit 0) redid both
+sign-off runs and the own checks; every figure equals run W's.
 
-1. `dmap_part`: **SIGNOFF PASS** with `--release` (29 checks), setup
-   +49.3 ps at SS and hold +2.7 ps at FF; its layout and every sign-off
-   figure equal run V's.
-2. `sorong_dmap`: **SIGNOFF PASS** with `--release` (30 checks), setup
+1. `dmap_part`: **SIGNOFF PASS** with `--release` (29 checks) in run W2,
+   setup +49.3 ps at SS and hold +2.7 ps at FF; its layout and every
+   sign-off figure equal run V's.
+2. `sorong_dmap`: **SIGNOFF PASS** with `--release` (30 checks) in run W2, setup
    +14.1 ps at SS and hold +10.8 ps at FF. Its `ir` item passes with the
    four partitions loaded: 1.1174% (VDD) and 1.1646% (VSS) against 1.5%,
    worst at prior-bank SRAMs.
-3. `make measure`, `make flat` and `make scan-sim` pass in the same run:
+3. `make measure`, `make flat` and `make scan-sim` pass in runs W and W2:
    IR budget per rail 1.502% / 1.593% against 2.5%; clock budgets; a V5
    via on every partition supply pin piece; port gap -6.859 ps at SS and
    +8.711 ps at FF (allowances 13 / 15 ps); flat setup +21.7 ps and hold
    +2.7 ps in both modes; flat insertion / skew of `clk` 494.5 / 60.8 ps
    at SS and 334.6 / 48.0 ps at FF; manufacturability 0 / 0 / 0 at both
    levels; scan flush and capture at both levels.
-4. `make handoff` in run W's clone: exit 0, 22:46:15 to 23:04:31 UTC:
+4. `make handoff` in run W's clone after run W: exit 0, 22:46:15 to 23:04:31 UTC:
    abstract pins 0 misses at both levels, 480 model figures within 5.0 ps
    of flat timing, both spare map checks PASS.
 
@@ -56,8 +59,11 @@ the tests):
    framing event after a minimum-length `clk` reset could be lost, and
    APPLIED could rise on the acknowledge of an earlier request.
 2. The bench's `framing` and `apb` runs sweep `clk` resets across both
-   handshakes; both fail on the RTL of release 1.2. Every run checks that
-   `sym_ready` rises within 10 `pclk` cycles of a `clk` reset's release.
+   handshakes; both fail on the RTL of release 1.2. The `framing` sweep
+   also checks at the port that STATUS shows no event raised after a `clk`
+   reset before the 40-cycle wait allows, which a copy with a 16-cycle
+   guard fails. Every run checks that `sym_ready` rises within 10 `pclk`
+   cycles of a `clk` reset's release.
 3. The specification, interface description and integration notes state
    the handshake rules in a reset and the bounds of both crossings.
 
@@ -194,11 +200,20 @@ Weaknesses found and not fixed:
    runs even where the netlists are equal.
 10. The status guard's 40 cycles rest on the bound in the RTL's comment
     (three `pclk` periods and two `clk` cycles, 32.2 ns, not counting the
-    reset). The bench separates a guard of 8 cycles (4 of 200 events lost)
-    from 40 but not one of 16: a copy with 16 passed the bench, and an own
-    probe of `dmap_apb` alone in Icarus (60,000 cases, not kept in the
-    tree) lost none with 16. No mutant of the sign-off run's 50 lies in the
-    new logic; the hand-made copies of `runs/release_1_3.rst` stand in.
+    reset). A copy with a 16-cycle guard loses no event in the bench or in
+    an own probe of `dmap_apb` alone (Icarus, 60,000 cases, not kept in the
+    tree); the bench catches it only by the 40-cycle rule of section 7.3,
+    checked at the port since 0f073b8. No mutant of the sign-off run's 50
+    lies in the new logic; the hand-made copies of `runs/release_1_3.rst`
+    stand in.
+11. The top's folder of links to the shared scripts
+    (`build/sorong_dmap/common/links.stamp`) is made by the scripts' dates,
+    not their content, and every top stage depends on it. In a new clone of
+    the same commit make therefore redoes every top stage. Run W2 met this
+    in a new clone of run W's working tree: the top's scan and floorplan
+    stages ran again (outputs byte for byte equal to run W's) before the
+    start was stopped; the files' dates were set back to before run W
+    (`runs/release_1_3.rst`, "Runs").
 
 Mutants that survive, with the reason no port test catches them (the same
 two in run W's top sign-off, and one in the partition's):
