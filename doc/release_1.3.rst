@@ -104,7 +104,10 @@ Verdicts
    both spare map checks). ``make handoff`` at 0f073b8 after run W2
    (03:55:49 to 03:56:12 UTC, exit 0) found every view up to date and
    redid nothing.
-5. ``.ci/run`` in a fresh clone with an empty HOME: @@CI@@
+5. ``.ci/run`` in a fresh clone of 0f073b8 with an empty HOME: exit 0,
+   ``ci: all checks passed`` (2026-12-29, 03:55:50 to 04:13:53 UTC,
+   1,083 s, beside run X and the hand-off). An earlier ``.ci/run`` at
+   ffbbb19 passed too (22:46:15 to 23:06:52 UTC on 2026-12-28).
 
 Figures before and after
 ------------------------

@@ -112,18 +112,20 @@ figures come from `make handoff` in run W's clone after the run.
 
 ## What is closed and what is open
 
-Closed in release 1.3 (run W; open in release 1.2):
+Closed in release 1.3 (runs W and W2; open in release 1.2):
 
 1. A reset of `clk` alone at its minimum length keeps both clock-crossing
    handshakes in step (DR-36). The bench's `framing` sweep (200 cases,
    `pclk` 0.5% slow, random start) reads every framing event in STATUS
    within 9 `pclk` cycles of its beat; the `apb` run reads APPLIED = 0 in
    every access up to W + 4 after 40 writes before and 40 after storms of
-   `clk` resets. Both fail on the RTL of release 1.2 (12 of 200 events
+   `clk` resets; no event raised after a `clk` reset shows in STATUS
+   before the 40-cycle wait of section 7.3 allows (smallest margin
+   13.5 ns). Both fail on the RTL of release 1.2 (12 of 200 events
    lost; 11 writes with APPLIED at W + 3 or W + 4). `sym_ready` rose at
    most 57.0 ns after the release in 423 `clk` resets (limit 10 `pclk`
-   cycles). The top's sign-off on the new layout: bench 16 of 16, gate
-   simulation 24 of 24, crossings 7 of 7.
+   cycles). The top's sign-off on the new layout at 0f073b8 (run W2):
+   bench 16 of 16, gate simulation 24 of 24, crossings 7 of 7.
 2. The partition's stages repeat: run W's 19 partition stage folders,
    built at cfadfb5, against run V's digests
    (`runs/release_1_2_manifest.tsv`): 18 equal, and the synthesis folder
@@ -255,10 +257,11 @@ what is missing.
 | `openroad scripts/clock_leaf_report.tcl` | leaf clusters, registers on branch nets and register clock arrivals of one database at one corner, with the flow's stage variables (see its header) |
 | `python3 tests/gen_vectors.py` | regenerates the test vectors |
 
-`.ci/run` (which runs `make ci`) passed from a fresh clone of ffbbb19 with
-an empty HOME in 1,237 s (2026-12-28, 22:46:15 to 23:06:52 UTC, after run
-W, beside its hand-off). The commits after it add records and documents.
-CI runs the partition through placement and none of the top's stages.
+`.ci/run` (which runs `make ci`) passed from a fresh clone of 0f073b8 with
+an empty HOME in 1,083 s (2026-12-29, 03:55:50 to 04:13:53 UTC, beside the
+repeat run X and the hand-off). The commits after it add records and
+documents. CI runs the partition through placement and none of the top's
+stages.
 
 Build results go to `build/`, which you should make a link to a local cache
 folder. A stage is redone when the content of its inputs changes.
