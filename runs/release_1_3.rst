@@ -400,3 +400,29 @@ stage folders, written after the run and before run W2 with::
 
 (02:29 to 02:43 UTC on 2026-12-29: ``wrote ..., 44 stages, 278 files``).
 
+
+Repeat run (run X)
+------------------
+
+Run X is a second run of run W's stage inputs: one ``make -k -j2 signoff``
+from an empty build folder (``/var/cache/sorong/s15/rep/build``) in a
+fresh clone of 3dc3cdb, at 8 threads a stage, from 02:25:51 UTC on
+2026-12-29. Run W's manifest, run W2, the hand-off check and ``.ci/run``
+ran beside it, so its run time is not a record.
+
+Its first 26 stage folders (the partition's 19 and the top's from
+synthesis to repair), against run W's digests, at 04:10 UTC::
+
+    python3 scripts/compare_runs.py --manifest runs/release_1_3_manifest.tsv \
+        /var/cache/sorong/s15/rep/build --own /work/rep13 --own /var/cache/sorong/s15/rep/build \
+        --under dmap_part --under sorong_dmap/synth ... --under sorong_dmap/repair --jobs 1
+
+    differs  dmap_part/synth: stage.log differs (847 lines against 463 in the manifest)
+    differs  sorong_dmap/synth: stage.log differs (551 lines against 551 in the manifest)
+    compare_runs: 2 of 26 stages differ
+
+The 24 other folders are equal, the synthesis results (netlists, SDC,
+reports) among them. The top's synthesis log differs from run W's in
+Yosys's time and memory lines only (``Logfile hash ... time``,
+``Time spent``, ``Elapsed time``); the partition's is the longer log that
+the stock flow writes under make's job server, as run V's was.
