@@ -190,6 +190,9 @@ hold, and flat hold on the same partition path, stay at +2.7 ps.
 Run
 ---
 
+The change was laid out by a new run of both levels, not by an ECO of
+release 1.2's layout; no ECO script or patch was written for it.
+
 Run W built the partition under ``make -k part-views`` at cfadfb5 (18:06:52
 to 19:14:02 UTC), the top's synthesis under ``make top-synth`` at 15f9d0e
 beside it, and everything after under one ``make -k -j2 signoff`` at
